@@ -1,0 +1,16 @@
+// Root clock gate built on the kit's latch-based gating cell.
+module pds_clock_gate (
+  input  logic clk,
+  input  logic en,
+  input  logic test_en,
+  output logic gclk
+);
+
+  sg13g2_slgcp_1 u_cell (
+    .GATE (en),
+    .SCE  (test_en),
+    .CLK  (clk),
+    .GCLK (gclk)
+  );
+
+endmodule
