@@ -1,6 +1,6 @@
 // Pixel datapath from the phase window to the packed result.
 module pds_datapath #(
-  parameter int HIDDEN = 2
+  parameter int HIDDEN = 1
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -25,9 +25,9 @@ module pds_datapath #(
   output logic [63:0]              out_data
 );
 
-  localparam int LATENCY = 21;
-  localparam int ANGLE_DELAY = 15;       // reconcile to DoLP output
-  localparam int AOLP_DELAY = 8;         // CORDIC to DoLP output
+  localparam int LATENCY = 23;
+  localparam int ANGLE_DELAY = 17;       // reconcile to DoLP output
+  localparam int AOLP_DELAY = 10;        // CORDIC to DoLP output
 
   // INTERPOLATION
   logic [11:0] network_i0;

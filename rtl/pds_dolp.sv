@@ -14,39 +14,43 @@ module pds_dolp (
   // The residual and T arrive LEAD cycles ahead of the magnitude, and the
   // variance and reciprocal pipelines are indexed from their arrival.
   localparam int LEAD = 7;
+  localparam int DIVIDE_STAGES = LEAD + 9;
+  localparam int ROOT_STAGES = 7;
 
-  // Divide steps per reciprocal stage
-  localparam int DIVIDE_STEPS [LEAD+8] = '{0, 0, 1, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2};
+  // Last divide step of each stage. A step's remainder is never wider than
+  // the dividend bits taken so far, so the early steps are narrow and share
+  // a stage, and the full 15-bit steps take one stage each.
+  localparam int DIVIDE_LAST [DIVIDE_STAGES] = '{
+    6, 8, 10, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21, 22, 23, 24
+  };
 
-  // Root steps per stage, three while the remainder is narrow
-  localparam int ROOT_STEPS [6] = '{3, 3, 2, 2, 2, 2};
+  // Last root step of each stage, grouped by remainder width likewise
+  localparam int ROOT_LAST [ROOT_STAGES] = '{3, 6, 8, 10, 11, 12, 13};
 
   localparam logic [24:0] DIVIDEND = 25'd20376028;
 
-  function automatic int steps_before(int stage);
-    int count = 0;
-    for (int i = 0; i < stage; i++) begin
-      count += DIVIDE_STEPS[i];
+  // Squares are summed from the upper triangle of the partial products,
+  // which halves the adder tree of a general multiply.
+  function automatic logic [27:0] square(logic [13:0] value);
+    logic [27:0] sum = '0;
+    for (int i = 0; i < 14; i++) begin
+      sum = sum + ((28'({value >> (i + 1), 2'b01}) << (2 * i)) & {28{value[i]}});
     end
-    return count;
-  endfunction
-
-  function automatic int root_steps_before(int stage);
-    int count = 0;
-    for (int i = 0; i < stage; i++) begin
-      count += ROOT_STEPS[i];
-    end
-    return count;
+    return sum;
   endfunction
 
   // RECIPROCAL OF T
   // T = 0 sets every quotient bit. This is harmless because q is 0 then.
-  logic [13:0] total [LEAD+8];
-  logic [13:0] remainder [LEAD+8];
-  logic [24:0] quotient [LEAD+8];
+  logic [13:0] total [DIVIDE_STAGES+1];
+  logic [13:0] remainder [DIVIDE_STAGES+1];
+  logic [24:0] quotient [DIVIDE_STAGES+1];
 
-  for (genvar s = 0; s < LEAD + 7; s++) begin : gen_divide
-    localparam int FIRST = steps_before(s + 1);
+  assign total[0] = in_total;
+  assign remainder[0] = '0;
+  assign quotient[0] = '0;
+
+  for (genvar s = 0; s < DIVIDE_STAGES; s++) begin : gen_divide
+    localparam int FIRST = (s == 0) ? 0 : DIVIDE_LAST[s-1] + 1;
 
     logic [13:0] remainder_next;
     logic [24:0] quotient_next;
@@ -55,13 +59,16 @@ module pds_dolp (
     always_comb begin
       remainder_next = remainder[s];
       quotient_next = quotient[s];
-      for (int i = 0; i < DIVIDE_STEPS[s+1]; i++) begin
-        partial = {remainder_next, DIVIDEND[24-FIRST-i]};
+      for (int i = FIRST; i <= DIVIDE_LAST[s]; i++) begin
+        partial = {remainder_next, DIVIDEND[24-i]};
         if (partial >= {1'b0, total[s]}) begin
           remainder_next = 14'(partial - {1'b0, total[s]});
-          quotient_next[24-FIRST-i] = 1'b1;
+          quotient_next[24-i] = 1'b1;
         end else begin
           remainder_next = partial[13:0];
+        end
+        if (i < 13) begin
+          remainder_next = remainder_next & 14'((1 << (i + 1)) - 1);
         end
       end
     end
@@ -73,26 +80,23 @@ module pds_dolp (
     end
   end
 
-  assign total[0] = in_total;
-  assign remainder[0] = '0;
-  assign quotient[0] = '0;
-
   // VARIANCE
-  logic signed [13:0] residual [LEAD-1];
-  logic        [26:0] residual_product;
-  logic        [15:0] residual_square;
-  logic        [26:0] variance;
+  // |e| is at most 8190, so it is carried in 13 bits and its square is below
+  // 2^26.
+  logic [12:0] residual_size [LEAD];
+  logic [27:0] residual_product;
+  logic [15:0] residual_square;
+  logic [26:0] variance;
 
-  assign residual[0] = in_residual;
+  assign residual_size[0] = 13'(in_residual < 0 ? -in_residual : in_residual);
 
-  for (genvar s = 1; s < LEAD - 1; s++) begin : gen_residual_delay
+  for (genvar s = 1; s < LEAD; s++) begin : gen_residual_delay
     always_ff @(posedge clk) begin
-      residual[s] <= residual[s-1];
+      residual_size[s] <= residual_size[s-1];
     end
   end
 
-  // e * e is below 2^26, so bit 26 is never set
-  assign residual_product = residual[LEAD-2] * residual[LEAD-2];
+  assign residual_product = square({1'b0, residual_size[LEAD-1]});
 
   always_ff @(posedge clk) begin
     residual_square <= residual_product[25:10];
@@ -100,17 +104,22 @@ module pds_dolp (
 
   always_ff @(posedge clk) begin
     if (cfg_noise_en) begin
-      variance <= 27'(cfg_noise_a * total[LEAD-1] + cfg_noise_c * residual_square + 27'(cfg_noise_b));
+      variance <= 27'(cfg_noise_a * total[LEAD] + cfg_noise_c * residual_square + 27'(cfg_noise_b));
     end else begin
       variance <= '0;
     end
   end
 
   // SQUARE AND DIFFERENCE
+  logic        [26:0] magnitude_square;
   logic signed [28:0] excess;
   logic        [26:0] difference;
 
-  assign excess = 29'(in_magnitude * in_magnitude) - 29'(variance);
+  always_ff @(posedge clk) begin
+    magnitude_square <= 27'(square(in_magnitude));
+  end
+
+  assign excess = $signed({2'b00, magnitude_square}) - $signed({2'b00, variance});
 
   always_ff @(posedge clk) begin
     if (excess > 0) begin
@@ -122,16 +131,16 @@ module pds_dolp (
 
   // SQUARE ROOT
   // Two radicand bits per step
-  logic [27:0] radicand [7];
-  logic [14:0] root_remainder [7];
-  logic [13:0] root [7];
+  logic [27:0] radicand [ROOT_STAGES+1];
+  logic [14:0] root_remainder [ROOT_STAGES+1];
+  logic [13:0] root [ROOT_STAGES+1];
 
   assign radicand[0] = {1'b0, difference};
   assign root_remainder[0] = '0;
   assign root[0] = '0;
 
-  for (genvar s = 0; s < 6; s++) begin : gen_root
-    localparam int FIRST = root_steps_before(s);
+  for (genvar s = 0; s < ROOT_STAGES; s++) begin : gen_root
+    localparam int FIRST = (s == 0) ? 0 : ROOT_LAST[s-1] + 1;
 
     logic [14:0] remainder_next;
     logic [13:0] root_next;
@@ -141,8 +150,8 @@ module pds_dolp (
     always_comb begin
       remainder_next = root_remainder[s];
       root_next = root[s];
-      for (int i = 0; i < ROOT_STEPS[s]; i++) begin
-        partial = {remainder_next, radicand[s][27-2*(FIRST+i) -: 2]};
+      for (int i = FIRST; i <= ROOT_LAST[s]; i++) begin
+        partial = {remainder_next, radicand[s][27-2*i -: 2]};
         trial = {root_next, 2'b01};
         if (partial >= 17'(trial)) begin
           remainder_next = 15'(partial - 17'(trial));
@@ -151,6 +160,7 @@ module pds_dolp (
           remainder_next = partial[14:0];
           root_next = {root_next[12:0], 1'b0};
         end
+        remainder_next = remainder_next & 15'((1 << (i + 2)) - 1);
       end
     end
 
@@ -162,9 +172,11 @@ module pds_dolp (
   end
 
   // PRODUCT WITH R AND SATURATION
+  logic [24:0] reciprocal;
   logic [38:0] product;
 
-  assign product = root[6] * quotient[LEAD+7];
+  assign reciprocal = quotient[DIVIDE_STAGES];
+  assign product = root[ROOT_STAGES] * reciprocal;
 
   always_ff @(posedge clk) begin
     if (product[38:24] != '0) begin
