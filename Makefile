@@ -1,0 +1,121 @@
+THREADS ?= 8
+HIDDEN ?= 1
+BUILD ?= build/pds
+SCRATCH ?= build/flow
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_SDC := constraints/pds_flow.sdc constraints/pds_common.sdc
+COMMON := flow/config.tcl flow/common.tcl
+PYTHON_EXE ?= python3
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+
+export BUILD_DIR := $(BUILD)
+export THREADS
+
+.PHONY: all synth scan floorplan pdn place picture check-floorplan check-floorplan-bad early cases-check bench function ci clean FORCE
+.DELETE_ON_ERROR:
+
+all: place picture
+
+synth: $(BUILD)/synth/pds_synth.v
+scan: $(BUILD)/scan/pds_scan.odb
+floorplan: $(BUILD)/floorplan/pds_floorplan.odb
+pdn: $(BUILD)/pdn/pds_pdn.odb
+place: $(BUILD)/place/pds_place.odb
+picture: $(BUILD)/place/pds_place.png
+
+# STAMPS
+# A stamp holds the hash of a stage's inputs and is rewritten only when that
+# hash changes, so stages are redone on content and never on file dates.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(1)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# An openroad stage fails on any constraint that matches nothing.
+define openroad_stage
+	@mkdir -p $(BUILD)/$(1) $(SCRATCH)
+	STAGE_DIR=$(BUILD)/$(1) $(OPENROAD) flow/$(1).tcl > $(BUILD)/$(1)/$(1).log 2>&1 \
+		|| { tail -20 $(BUILD)/$(1)/$(1).log; exit 1; }
+	@if grep -E 'WARNING STA-[0-9]+\].* not found' $(BUILD)/$(1)/$(1).log; then \
+		rm -f $(BUILD)/$(1)/pds_$(1).odb; echo "ERROR: constraints match nothing"; exit 1; fi
+endef
+
+# SYNTHESIS
+$(BUILD)/synth/inputs.sha: flow/synth.tcl flow/config.tcl $(RTL_FILES) FORCE
+	$(call stamp,HIDDEN=$(HIDDEN) RTL=$(RTL_FILES))
+
+$(BUILD)/synth/pds_synth.v: $(BUILD)/synth/inputs.sha
+	@mkdir -p $(@D) $(SCRATCH)
+	STAGE_DIR=$(@D) SCRATCH_DIR=$(SCRATCH) HIDDEN=$(HIDDEN) RTL_FILES="$(RTL_FILES)" \
+		yosys -c flow/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	python3 flow/cell_count.py $(@D)/pds_synth.v > $(@D)/cells.txt
+	@cat $(@D)/cells.txt
+
+# SCAN REPLACEMENT
+$(BUILD)/scan/inputs.sha: flow/scan.tcl $(COMMON) $(BUILD)/synth/pds_synth.v FORCE
+	$(call stamp,THREADS=$(THREADS))
+
+$(BUILD)/scan/pds_scan.odb: $(BUILD)/scan/inputs.sha
+	$(call openroad_stage,scan)
+
+# FLOORPLAN, MACROS AND PINS
+$(BUILD)/floorplan/inputs.sha: flow/floorplan.tcl $(COMMON) $(BUILD)/scan/pds_scan.odb FORCE
+	$(call stamp,THREADS=$(THREADS))
+
+$(BUILD)/floorplan/pds_floorplan.odb: $(BUILD)/floorplan/inputs.sha
+	$(call openroad_stage,floorplan)
+
+# POWER GRID
+$(BUILD)/pdn/inputs.sha: flow/pdn.tcl $(COMMON) $(BUILD)/floorplan/pds_floorplan.odb FORCE
+	$(call stamp,THREADS=$(THREADS))
+
+$(BUILD)/pdn/pds_pdn.odb: $(BUILD)/pdn/inputs.sha
+	$(call openroad_stage,pdn)
+
+# PLACEMENT
+$(BUILD)/place/inputs.sha: flow/place.tcl $(COMMON) $(FLOW_SDC) $(BUILD)/pdn/pds_pdn.odb FORCE
+	$(call stamp,THREADS=$(THREADS))
+
+$(BUILD)/place/pds_place.odb: $(BUILD)/place/inputs.sha
+	$(call openroad_stage,place)
+
+$(BUILD)/place/pds_place.png: flow/picture.py $(BUILD)/place/pds_place.odb
+	$(PYTHON_EXE) flow/picture.py $(BUILD)/place/pds_place.def $@
+
+# CHECKS
+check-floorplan: $(BUILD)/place/pds_place.odb
+	SETTINGS=flow/config.tcl $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must reject a settings file with the pixel outputs on the north
+# edge, and for that reason alone.
+BAD_SETTINGS := tests/cases/pins_wrong_side.tcl
+
+check-floorplan-bad: $(BUILD)/place/pds_place.odb $(BAD_SETTINGS)
+	@mkdir -p $(SCRATCH)
+	@if SETTINGS=$(BAD_SETTINGS) $(OPENROAD) scripts/check_floorplan.tcl > $(SCRATCH)/check_floorplan_bad.log 2>&1; then \
+		cat $(SCRATCH)/check_floorplan_bad.log; echo "check_floorplan passed a bad input"; exit 1; fi
+	@grep -E '^(FAIL|check_floorplan)' $(SCRATCH)/check_floorplan_bad.log
+	@grep -q '^FAIL  settings: pin sides .*pix_out_ north' $(SCRATCH)/check_floorplan_bad.log \
+		|| { echo "check_floorplan failed for another reason"; exit 1; }
+	@echo "check_floorplan rejected $(BAD_SETTINGS) as expected"
+
+early: $(BUILD)/place/pds_place.odb
+	signoff run signoff/pds.toml --early $(BUILD)/place/pds_place.odb --out $(SCRATCH)/early
+
+# MODEL AND BENCH
+cases-check:
+	python3 model/gen_cases.py --check
+	python3 model/check_model.py
+	python3 model/check_model.py --mutants
+
+bench:
+	signoff run signoff/pds.toml --only lock,design,bench --out build/ci/bench
+
+function:
+	signoff run signoff/pds.toml --only lock,design,bench,mutants --out build/ci/function
+
+ci: cases-check function place picture check-floorplan check-floorplan-bad early
+
+clean:
+	rm -rf $(BUILD) $(SCRATCH)

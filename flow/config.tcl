@@ -1,0 +1,80 @@
+# KIT
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set cell_lib_slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set macro_master RM_IHPSG13_1P_256x48_c2_bm_bist
+set macro_lef $kit/sg13g2_sram/lef/$macro_master.lef
+set macro_lib_slow $kit/sg13g2_sram/lib/${macro_master}_slow_1p08V_125C.lib
+
+# DESIGN
+set top pds_top
+set flow_sdc constraints/pds_flow.sdc
+
+# SYNTHESIS
+set clock_gate_cell sg13g2_slgcp_1
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+set port_buffer {sg13g2_buf_1 A X}
+set dont_use {sg13g2_sighold sg13g2_dlygate* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+
+# SCAN
+set scan_swap {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set scan_keep_out *sync_meta*
+set scan_enable scan_en
+set scan_chains {pix_clk 7 apb_pclk 1}
+
+# FLOORPLAN
+set utilization 0.53
+set aspect 1.6
+set core_margin {7.68 7.56}
+set site CoreSite
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# MACROS
+set macro_columns 2
+set macro_channel 80.0
+set macro_pair_gap 20.0
+set macro_column_gap 80.0
+set macro_halo 40.0
+set channel_blockage 50
+
+# PINS
+# prefix, edge, layer
+set pin_sides {
+    pix_clk    west  Metal3
+    pix_rst_n  west  Metal3
+    pix_in_    west  Metal3
+    pix_out_   east  Metal3
+    apb_       south Metal2
+    scan_      south Metal2
+}
+set pix_in_span 240.0
+
+# POWER GRID
+set rail_layer Metal1
+set rail_width 0.44
+set strap_layers {Metal5 TopMetal1}
+# Core Metal5 straps wider than 1 um block the rail via stacks nearby.
+set strap_width {Metal5 1.0 TopMetal1 2.2}
+set strap_pitch {Metal5 75.6 TopMetal1 75.6}
+set macro_strap_width 2.0
+set macro_strap_pitch 10.0
+set supply_pin_layer TopMetal1
+
+# PLACEMENT
+set routing_layers {Metal1 Metal5}
+set signal_wire_layer Metal3
+set clock_wire_layer Metal4
+set place_density 0.62
+set setup_margin 0.05
+set max_utilization 75
+set tie_share_fanout 8
+set tie_share_span 30.0
