@@ -258,7 +258,9 @@ apb_presetn alone:
   still returning, so that a new update cannot meet the old one.
 - The pixel domain is not reset and keeps processing pixels.
 - apb_pready stays low while apb_presetn is low and for the two cycles of its
-  synchronizer. A transfer started then waits and completes afterwards.
+  synchronizer. It can first be high in the cycle that begins with the third
+  rising edge of apb_pclk after apb_presetn rises. A transfer started earlier
+  waits and completes then.
 
 Both resets together return the whole block to its reset state. No port
 accepts a transfer while the logic behind it is in reset.
@@ -268,6 +270,10 @@ Scan
 
 In shift mode (scan_mode = 1, scan_en = 1) both clocks run at 25 MHz, each
 reset synchronizer's output follows its reset pin, and every clock gate is
-open. Chain n shifts from scan_in[n] to scan_out[n]. Chains 0 to 6 are on
+open. The reset bypass depends on scan_mode alone: with scan_mode at 1 and
+scan_en at 0 the block works as in functional mode, except that each reset
+acts and releases at once, so the pixel at the port in the first cycle after
+pix_rst_n rises is accepted and apb_pready can be high in the first cycle
+after apb_presetn rises. Chain n shifts from scan_in[n] to scan_out[n]. Chains 0 to 6 are on
 pix_clk and chain 7 on apb_clk. With scan_mode and scan_en at 0, scan_in is
 ignored and scan_out carries no information.

@@ -7,7 +7,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import pds_model as model
 
-HIDDEN = 2
+HIDDEN = 1
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 # margin kept free of valid pixels around the end of a frame's drain

@@ -1,6 +1,6 @@
 // Interpolation network that estimates the three missing angles of a pixel.
 module pds_interp #(
-  parameter int HIDDEN = 2
+  parameter int HIDDEN = 1
 ) (
   input  logic                     clk,
   input  logic                     in_row_odd,

@@ -1,6 +1,6 @@
 // APB register file with the configuration and status crossings.
 module pds_regs #(
-  parameter int HIDDEN = 2
+  parameter int HIDDEN = 1
 ) (
   input  logic                     apb_clk,
   input  logic                     apb_rst_n,

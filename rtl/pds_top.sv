@@ -1,6 +1,6 @@
 // Top level of the polarization demosaic and Stokes engine.
 module pds_top #(
-  parameter int HIDDEN = 2
+  parameter int HIDDEN = 1
 ) (
   input  logic        pix_clk,
   input  logic        pix_rst_n,

@@ -19,10 +19,38 @@ sdc = ["constraints/pds_shift.sdc"]
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are added by the flow after synthesis; scan_out is tied low in the RTL"
 
 [power]
 workload = "test=workload"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["pix_rst_n", "apb_presetn"]
+modes = ["func"]
+reason = "asserted asynchronously, released through a two-stage synchronizer of each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["pix_rst_n", "apb_presetn"]
+modes = ["shift"]
+reason = "in scan_mode each reset synchronizer's output follows its pin, which is held inactive while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request_q", "u_regs.acknowledge_q", "u_regs.status_request_q", "u_regs.status_acknowledge_q"]
+reason = "four-phase handshakes of the configuration update and the status transfer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.width_stage", "u_regs.enable_stage", "u_regs.noise_a_stage", "u_regs.noise_b_stage", "u_regs.noise_c_stage", "u_regs.weight_stage", "u_regs.bias_stage"]
+reason = "staging data are loaded into the active copy only while the synchronized request is held, and cannot be written while it is pending"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.status_hold"]
+reason = "the status holding register is copied only while the synchronized status request is held, and does not change until it is acknowledged"

@@ -3,7 +3,7 @@
 module pds_tb;
 
   // SIZES AND REGISTER MAP
-  localparam int HIDDEN = 2;
+  localparam int HIDDEN = 1;
   localparam int WEIGHT_WORDS = 3 * HIDDEN;
   localparam int STAGING_COUNT = 5 + 4 * WEIGHT_WORDS + 4 * HIDDEN;
   localparam int STIMULUS_DEPTH = 1 << 16;
