@@ -113,7 +113,7 @@ bench:
 	signoff run signoff/pds.toml --only lock,design,bench --out build/ci/bench
 
 function:
-	signoff run signoff/pds.toml --only lock,design,bench,mutants --out build/ci/function
+	signoff run signoff/pds.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
 ci: cases-check function place picture check-floorplan check-floorplan-bad early
 

@@ -1,0 +1,95 @@
+Runs
+====
+
+Every run below was made on this machine with the committed flow. Slack is at
+the slow corner (1.08 V, 125 C) with 0.2 ns setup uncertainty and 5% derates,
+ideal clocks and wire parasitics estimated from placement. No run has reached
+the clock tree, so hold, overflow and DRC are not measured yet (a dash).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL commit
+     - HIDDEN
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - placed cells
+     - cell area (um2)
+     - die (um)
+   * - :doc:`01-datapath-unit-timing`
+     - 6570045
+     - 2
+     - unit synthesis
+     - -1.45
+     - 
+     - -
+     - -
+     - -
+     - 24,887 (datapath)
+     - 
+     - 
+   * - :doc:`02-tie-sharing` (before sharing)
+     - 6570045 with uncommitted datapath edits
+     - 2
+     - placement
+     - +0.082
+     - 0
+     - -
+     - -
+     - -
+     - 46,971
+     - 770,957
+     - 2170 x 1365
+   * - :doc:`03-hidden-sweep`
+     - 914c304
+     - 1
+     - placement
+     - +0.273
+     - 0
+     - -
+     - -
+     - -
+     - 33,924
+     - 605,919
+     - 2085 x 1312
+   * - :doc:`03-hidden-sweep`
+     - 914c304
+     - 2
+     - placement
+     - -0.176
+     - -0.379
+     - -
+     - -
+     - -
+     - 42,877
+     - 740,159
+     - 2158 x 1361
+   * - :doc:`03-hidden-sweep`
+     - 914c304
+     - 3
+     - placement
+     - -1.093
+     - -32.79
+     - -
+     - -
+     - -
+     - 53,919
+     - 887,249
+     - 2242 x 1410
+   * - :doc:`04-placement-baseline`
+     - a0c2aaa
+     - 1
+     - placement
+     - +0.273
+     - 0
+     - -
+     - -
+     - -
+     - 33,924
+     - 605,919
+     - 2085 x 1312
