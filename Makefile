@@ -5,7 +5,9 @@ SCRATCH ?= build/flow
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SDC := constraints/pds_flow.sdc constraints/pds_common.sdc
 COMMON := flow/config.tcl flow/common.tcl
-PYTHON_EXE ?= python3
+PYTHON_EXE ?= /opt/eda/bin/python3
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
 export BUILD_DIR := $(BUILD)
