@@ -234,10 +234,12 @@ valid bit does.
 Floorplan
 ---------
 
-The die is about 2,120 x 1,325 um (1.6:1) and is rederived at RTL freeze from
-the synthesized area at 53% utilization (cells and macros over the core). The
-first estimate is 0.85 mm2 of SRAM and 0.60 mm2 of cells in a core of
-2.74 mm2.
+The die is a rectangle of width 1.6 times height, sized by the floorplan
+script from the synthesized area after scan replacement at 53% utilization
+(cells and macros over the core). The plan first estimated 0.85 mm2 of SRAM
+and 0.60 mm2 of cells in a core of 2.74 mm2, about 2,120 x 1,325 um. At
+HIDDEN = 1 the script gives 2,085 x 1,312 um, with 0.85 mm2 of SRAM and
+0.61 mm2 of placed cells (placement baseline in the runs table).
 
 - The SRAMs form two columns of six in the north-west, unrotated (R0 and MX),
   so that their Metal2 pins face three horizontal pin channels of about 80 um.
@@ -259,6 +261,16 @@ first estimate is 0.85 mm2 of SRAM and 0.60 mm2 of cells in a core of
   straps and vertical TopMetal1 straps, with Metal5 crossing the SRAMs' Metal4
   supply pins. The block's supply pins are the TopMetal1 straps, and TopMetal2
   is left to the chip. Static drop is at most 3% on each rail.
+
+Size
+----
+
+HIDDEN sets the size of the interpolation network. The flow was run through
+placement at each value, and HIDDEN = 1 came nearest the planned 31,000 cells
+with 33,924 placed cells (42,877 at 2 and 53,919 at 3). The statement of work
+accepts one to three channels with the throughput unchanged, so the RTL, the
+cases and the bench use HIDDEN = 1. About 1,500 tie cells hold the reset pins
+of registers without a reset, shared by up to eight pins each.
 
 Budgets
 -------
