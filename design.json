@@ -31,7 +31,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=border", "+test=clamps", "+test=blanking", "+test=framing",
                  "+test=update", "+test=apb", "+test=pixreset", "+test=apbreset", "+test=bothreset +seed=3",
-                 "+test=idle"]
+                 "+test=idle", "+test=scan"]
   },
   "spec": "doc/interface.rst",
   "model": "model/pds_model.py",

@@ -238,7 +238,9 @@ pix_rst_n alone:
   update that loaded before the reset is either loaded again after it or lost
   with the active copy, and CFG_LOST shows which. A load happens no sooner
   than the third rising edge of pix_clk after the access phase of the UPDATE
-  ends.
+  ends. An update pending through the reset applies to a start of frame at
+  the port in the fifth cycle after pix_rst_n rises or later, and never to
+  one in the third or fourth cycle.
 - The APB domain is not reset. STATUS shows the pixel domain's new state after
   the next status transfer.
 - The first pixel accepted is the one at the port in the third cycle after

@@ -332,10 +332,37 @@ def update_case(name):
     return config, update_stream()
 
 
+def split_sum(rng, total):
+    """Two values of 0..4095 with the given sum, the split drawn at random."""
+    low = max(0, total - 4095)
+    high = min(4095, total)
+    first = rng.randint(low, high)
+    return first, total - first
+
+
+def spread_rows(rng, width, height):
+    """Quads whose sums T step evenly over 0..16380 in a shuffled order."""
+    count = width * height // 4
+    sums = [16380 * index // (count - 1) for index in range(count)]
+    rng.shuffle(sums)
+
+    rows = [[0] * width for _ in range(height)]
+    for index, total in enumerate(sums):
+        pair = rng.randint(max(0, total - 8190), min(8190, total))
+        i0, i90 = split_sum(rng, pair)
+        i45, i135 = split_sum(rng, total - pair)
+        quad = {0: i0, 45: i45, 90: i90, 135: i135}
+        quad_row, quad_column = divmod(index, width // 2)
+        for (row_odd, column_odd), angle in model.ANGLE.items():
+            rows[2 * quad_row + row_odd][2 * quad_column + column_odd] = quad[angle]
+    return rows
+
+
 def defaults_case():
+    # with zero weights every angle is its quad's own sample, so T is the quad's sum
     rng = random.Random(0)
     width = 2448
-    return model.Config(HIDDEN), frame_stream(scene(rng, width, 4), 0) + vertical_blank(width, 0)
+    return model.Config(HIDDEN), frame_stream(spread_rows(rng, width, 4), 0) + vertical_blank(width, 0)
 
 
 # name, builder, STATUS error bits, frames, summary
@@ -357,7 +384,7 @@ CASES = (
     ("update_b", lambda: update_case("update_b"), 0, 1,
      "the update_a input with a second configuration"),
     ("defaults", defaults_case, 0, 1,
-     "reset configuration, W = 2448, one frame of 4 lines"),
+     "reset configuration, W = 2448, one frame of 4 lines, quad sums over 0 to 16380"),
 )
 
 

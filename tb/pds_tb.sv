@@ -275,6 +275,7 @@ module pds_tb;
   realtime apb_free_at = -1;
   realtime apb_sample_time = 0;
   realtime apb_done_time = 0;
+  int apb_waits = 0;                                // wait cycles of the last transfer
 
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output bit refused);
@@ -300,6 +301,7 @@ module pds_tb;
         break;
       end
     end
+    apb_waits = waits;
     apb_sample_time = $realtime - 10.0;
     read_data = apb_prdata;
     refused = apb_pslverr;
@@ -529,10 +531,14 @@ module pds_tb;
   bit apb_monitor = 0;
   bit setup_clean = 0;
 
+  // The slave leaves reset at the third apb_pclk edge after the release, or at the
+  // first with the scan_mode bypass, so a setup phase one cycle earlier gets no wait.
   always @(negedge apb_pclk) if (apb_monitor) begin
+    int release_edges;
     bit in_reset;
-    in_reset = !apb_presetn || apb_edges_since_reset < 2;
-    if (in_reset) setup_clean = 0;
+    release_edges = scan_mode ? 1 : 3;
+    in_reset = !apb_presetn || apb_edges_since_reset < release_edges;
+    if (!apb_presetn || apb_edges_since_reset < release_edges - 1) setup_clean = 0;
     else if (apb_psel && !apb_penable) setup_clean = 1;
     if (!(apb_psel && apb_penable) || in_reset) begin
       if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== 32'h0)
@@ -640,6 +646,72 @@ module pds_tb;
     $display("FIGURE pixels_per_cycle %0.6f", throughput_min);
     $display("FIGURE latency_cycles %0d", latency_max);
     $display("FIGURE cycles %0d", last_seen_cycle + 1 > stimulus_length ? last_seen_cycle + 1 : stimulus_length);
+  endtask
+
+  // Output cycle of result (r, c) for a frame of the given height whose line r starts
+  // at line_start[r]. The last two result rows follow the made rows H and H+1.
+  function automatic int result_cycle(input int line_start [8], input int height, input int r, input int c);
+    int period = line_start[height - 1] - line_start[height - 2];
+    if (r < height - 2) return line_start[r + 2] + c + 28;
+    return line_start[height - 1] + (r - height + 3) * period + c + 28;
+  endfunction
+
+  // First border frame again with a line period above 2^15 cycles. Pixels and results
+  // come from the case files, the output cycles from the latency rule.
+  localparam int LONG_PERIOD = 33001;
+
+  task automatic run_long_line();
+    logic [31:0] word;
+    int case_start [8];
+    int long_start [8];
+    int height = 0;
+    int width = 16;
+    int base;
+    int matched;
+    logic [15:0] pixels [64];
+
+    load_case("border");
+    write_settings(0);
+    request_update(word);
+    for (int k = 0; k < stimulus_length && height < 4; k++)
+      if (stimulus[k][16] && (k == 0 || !stimulus[k - 1][16])) begin
+        case_start[height] = k;
+        height++;
+      end
+    for (int r = 0; r < 4; r++) begin
+      long_start[r] = 8 + r * LONG_PERIOD;
+      for (int c = 0; c < width; c++) pixels[r * width + c] = stimulus[case_start[r] + c][15:0];
+    end
+    expect_equal(32'(pixels[63][14]), 1, "eof on the last pixel of the first border frame");
+
+    // rule checked against the case file first
+    for (int i = 0; i < 4 * width; i++) begin
+      expect_equal(expected[i][103:72], result_cycle(case_start, 4, i / width, i % width),
+                   $sformatf("border result %0d cycle by the latency rule", i));
+      expected[i][103:72] = result_cycle(long_start, 4, i / width, i % width);
+    end
+    expected_count = 4 * width;
+    stimulus_length = long_start[3] + width;
+
+    base = cycle + 2;
+    begin_expect(base, 0);
+    for (int r = 0; r < 4; r++) begin
+      for (int c = 0; c < width; c++) begin
+        wait_cycle(base + long_start[r] + c);
+        pix_in_valid = 1;
+        pix_in_data = pixels[r * width + c];
+      end
+      wait_cycle(base + long_start[r] + width);
+      pix_in_valid = 0;
+      pix_in_data = 0;
+    end
+    end_expect(matched);
+    check_status(8'h80, word[31:16] + 1, "a frame with long lines");
+  endtask
+
+  task automatic run_border();
+    run_case("border");
+    run_long_line();
   endtask
 
   task automatic run_clamps();
@@ -1046,6 +1118,7 @@ module pds_tb;
       apb_access(0, PARAMS, 0, data, refused);
       expect_equal(data, HIDDEN, "PARAMS read set up at the APB reset release");
       expect_equal(32'(refused), 0, "pslverr of that read");
+      expect_equal(apb_waits, 2, "wait cycles of that read");
       wait_not_pending(word);
       expect_equal(32'(word[STAGED]), 0, "STAGED after an APB reset");
       apb_write(CTRL, 1, 1);
@@ -1092,6 +1165,58 @@ module pds_tb;
     write_settings(3 - active);
     request_update(word);
     expect_configuration(3 - active, "update after an APB reset", matched);
+  endtask
+
+  // Reset bypass with scan_mode = 1 and scan_en = 0. Both resets act and release at
+  // once, so the start pixel at the port right after the pixel release is kept and a
+  // read set up in the APB release cycle completes without a wait.
+  task automatic run_scan();
+    logic [31:0] word;
+    logic [31:0] data;
+    bit refused;
+    int release_cycle;
+    int base;
+    int matched;
+    load_case("defaults");
+    @(posedge pix_clk);
+    #1;
+    scan_mode = 1;
+
+    // pixel domain
+    @(posedge pix_clk);
+    #1;
+    pix_rst_n = 0;
+    @(posedge pix_clk);
+    @(posedge pix_clk);
+    #1;
+    pix_rst_n = 1;
+    release_cycle = cycle;
+    base = release_cycle - first_valid_line;
+    begin_expect(base, 0);
+    play_stream(base, first_valid_line);
+    end_expect(matched);
+    check_status(RESET_FLAGS, case_status[31:16], "defaults after a bypassed pixel reset");
+
+    // APB domain
+    write_settings(0);
+    apb_write(CTRL, 1);
+    wait_not_pending(word);
+    apb_reset_pulse();
+    apb_access(0, PARAMS, 0, data, refused);
+    expect_equal(data, HIDDEN, "PARAMS read set up at a bypassed APB reset release");
+    expect_equal(32'(refused), 0, "pslverr of that read");
+    expect_equal(apb_waits, 0, "wait cycles of that read");
+    apb_read(STATUS, word);
+    expect_equal(32'(word[STAGED]), 0, "STAGED after a bypassed APB reset");
+    expect_staging("after a bypassed APB reset");
+
+    @(posedge apb_pclk);
+    #1;
+    scan_mode = 0;
+    apb_reset_pulse();
+    apb_access(0, PARAMS, 0, data, refused);
+    expect_equal(apb_waits, 2, "wait cycles of a read set up at an APB reset release");
+    run_case("border");
   endtask
 
   // Border stimulus with random pixels and flags mixed in, then both resets at a random cycle.
@@ -1167,16 +1292,16 @@ module pds_tb;
 
   // MAIN
   initial begin
-    string names [11];
+    string names [12];
     names = '{"workload", "border", "clamps", "blanking", "framing", "update", "apb",
-              "pixreset", "apbreset", "bothreset", "idle"};
+              "pixreset", "apbreset", "bothreset", "idle", "scan"};
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("period_ns=%f", pix_period));
     void'($value$plusargs("seed=%d", seed));
     foreach (names[i]) if (names[i] == test) apb_offset = 1.3 + 1.1 * i;
     random_state = 32'h2545_f491 ^ (seed * 32'h9e37_79b9);
     if (random_state == 0) random_state = 1;
-    if (test == "workload") watchdog_ns = 3000000.0;
+    if (test == "workload" || test == "border") watchdog_ns = 3000000.0;
 
     fork
       forever #(pix_period / 2.0) pix_clk = ~pix_clk;
@@ -1199,7 +1324,7 @@ module pds_tb;
     start_up();
     case (test)
       "workload": run_workload();
-      "border": run_case("border");
+      "border": run_border();
       "clamps": run_clamps();
       "blanking": run_case("blanking");
       "framing": run_framing();
@@ -1209,6 +1334,7 @@ module pds_tb;
       "apbreset": run_apbreset();
       "bothreset": run_bothreset();
       "idle": run_idle();
+      "scan": run_scan();
       default: report_error({"unknown run ", test});
     endcase
 
