@@ -981,6 +981,23 @@ module pds_tb;
     check_status(8'h80, 0, "updates without traffic");
   endtask
 
+  // UPDATE of the staged configuration while pix_rst_n is low. Returns the cycle whose
+  // edge the release follows by one ns.
+  task automatic pixel_reset_over_update(output int release_cycle);
+    logic [31:0] word;
+    @(posedge pix_clk);
+    #1;
+    pix_rst_n = 0;
+    apb_write(CTRL, 1);
+    apb_wait(4);
+    apb_read(STATUS, word);
+    expect_equal(32'(word[PENDING]), 1, "PENDING held by a pixel reset");
+    @(posedge pix_clk);
+    #1;
+    pix_rst_n = 1;
+    release_cycle = cycle;
+  endtask
+
   task automatic run_pixreset();
     logic [31:0] word;
     int base;
@@ -1043,6 +1060,28 @@ module pds_tb;
     pix_rst_n = 1;
     wait_not_pending(word);
     run_case("border", 0);
+
+    // update held over a pixel reset
+    // A frame whose start is at the port in the fourth cycle after the release keeps the
+    // reset values and the update loads after it. One in the fifth cycle takes the update.
+    load_settings("update_a", 1, setting_a_count);
+    write_settings(1);
+    load_case("defaults");
+    pixel_reset_over_update(release_cycle);
+    base = release_cycle + 3 - first_valid_line;
+    begin_expect(base, 0);
+    play_stream(base, first_valid_line);
+    end_expect(matched);
+    check_status(case_status[7:0], case_status[31:16], "defaults from the fourth cycle with an update pending");
+
+    // fifth cycle
+    load_case("update_a");
+    pixel_reset_over_update(release_cycle);
+    base = release_cycle + 4 - first_valid_line;
+    begin_expect(base, 0);
+    play_stream(base, first_valid_line);
+    end_expect(matched);
+    check_status(case_status[7:0], case_status[31:16], "update_a from the fifth cycle");
 
     // pixel reset swept over an update handshake
     load_update_pair();
