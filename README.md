@@ -16,7 +16,9 @@ GDS and the whole sign-off run are the next milestone.
 
 ## Targets and results
 
-Figures come from commit a0c2aaa (RTL and flow) unless a row says otherwise.
+Layout figures come from commit a0c2aaa; the RTL and the flow's placement
+are unchanged since. Bench, coverage and mutant figures come from commit
+701700b.
 Slack is at the slow corner (1.08 V, 125 C) with 5% derates and 0.2 ns setup
 uncertainty, at placement with ideal clocks, so it is an estimate until the
 clock tree and extraction.
@@ -29,7 +31,7 @@ clock tree and extraction.
 | size | about 31,000 cells, HIDDEN 1 to 3 | 33,924 placed cells at HIDDEN 1 | [03](runs/03-hidden-sweep.rst) |
 | utilization | 53% | 53.0% at floorplan, 54.3% placed | [04](runs/04-placement-baseline.rst) |
 | outline | width 1.6 times height | 2084.64 x 1311.66 um | [04](runs/04-placement-baseline.rst) |
-| mutants | 26 of 30 and 14 of 20 | passed, six survivors being answered | `make function` |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20, no survivor | `make function` |
 | coverage | 90% of lines and branches | passed | `make function` |
 | APB clock 20 ns, scan shift 40 ns | | constraints in place, not yet timed after placement | |
 | hold, transition, insertion delay, skew, IR drop, idle power, hold-buffer area | see doc/plan.rst, Budgets | not measured: no clock tree yet | |
@@ -38,7 +40,7 @@ clock tree and extraction.
 
 Closed: the specification (doc/plan.rst, doc/interface.rst), the review table
 (doc/design_review.rst), the bit-exact reference model and its cases, the
-full-size RTL at HIDDEN 1, the self-checking bench (eleven runs, all passing),
+full-size RTL at HIDDEN 1, the self-checking bench (twelve runs, all passing),
 coverage and mutants in CI, the constraints for both modes and the flow through
 placement with its floorplan check.
 
