@@ -13,16 +13,19 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 export BUILD_DIR := $(BUILD)
 export THREADS
 
-.PHONY: all synth scan floorplan pdn place picture check-floorplan check-floorplan-bad early cases-check bench function ci clean FORCE
+.PHONY: all synth scan floorplan pdn place cts route final picture check-floorplan check-floorplan-bad early cases-check bench function ci clean FORCE
 .DELETE_ON_ERROR:
 
-all: place picture
+all: final picture
 
 synth: $(BUILD)/synth/pds_synth.v
 scan: $(BUILD)/scan/pds_scan.odb
 floorplan: $(BUILD)/floorplan/pds_floorplan.odb
 pdn: $(BUILD)/pdn/pds_pdn.odb
 place: $(BUILD)/place/pds_place.odb
+cts: $(BUILD)/cts/pds_cts.odb
+route: $(BUILD)/route/pds_route.odb
+final: $(BUILD)/final/pds_final.gds
 picture: $(BUILD)/place/pds_place.png
 
 # STAMPS
@@ -84,6 +87,31 @@ $(BUILD)/place/pds_place.odb: $(BUILD)/place/inputs.sha
 
 $(BUILD)/place/pds_place.png: flow/picture.py $(BUILD)/place/pds_place.odb
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/place/pds_place.def $@
+
+# CLOCK TREE AND HOLD
+$(BUILD)/cts/inputs.sha: flow/cts.tcl $(COMMON) $(FLOW_SDC) $(BUILD)/place/pds_place.odb FORCE
+	$(call stamp,THREADS=$(THREADS))
+
+$(BUILD)/cts/pds_cts.odb: $(BUILD)/cts/inputs.sha
+	$(call openroad_stage,cts)
+
+# ROUTING
+$(BUILD)/route/inputs.sha: flow/route.tcl $(COMMON) $(FLOW_SDC) $(BUILD)/cts/pds_cts.odb FORCE
+	$(call stamp,THREADS=$(THREADS))
+
+$(BUILD)/route/pds_route.odb: $(BUILD)/route/inputs.sha
+	$(call openroad_stage,route)
+
+# FILL AND GDS
+$(BUILD)/final/inputs.sha: flow/final.tcl $(COMMON) $(FLOW_SDC) $(BUILD)/route/pds_route.odb FORCE
+	$(call stamp,THREADS=$(THREADS))
+
+$(BUILD)/final/pds_final.odb: $(BUILD)/final/inputs.sha
+	$(call openroad_stage,final)
+
+$(BUILD)/final/pds_final.gds: flow/stream.py $(BUILD)/final/pds_final.odb
+	$(PYTHON_EXE) flow/stream.py $(BUILD)/final/pds_final.def $@ $(BUILD)/final/pds_final.png \
+		> $(BUILD)/final/stream.log 2>&1 || { tail -20 $(BUILD)/final/stream.log; exit 1; }
 
 # CHECKS
 check-floorplan: $(BUILD)/place/pds_place.odb

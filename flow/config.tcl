@@ -78,3 +78,29 @@ set setup_margin 0.05
 set max_utilization 75
 set tie_share_fanout 8
 set tie_share_span 30.0
+
+# CLOCK TREE
+set cell_lib_fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set macro_lib_fast $kit/sg13g2_sram/lib/${macro_master}_fast_1p32V_m55C.lib
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_buffer_distance 100
+set pix_root_gate u_pix_root_gate.u_cell
+set delay_buffer_delay 0.1  ;# buf_16 in a delay chain, slow corner
+set hold_margin 0.03
+# Delay cells stay out of synthesis but serve hold repair.
+set hold_cells sg13g2_dlygate*
+
+# ROUTING
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set congestion_iterations 10
+set diode_cell sg13g2_antennanp
+set antenna_iterations 3
+
+# FILL AND GDS
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2
+set eco_transition 0.8
+set eco_hold_margin 0.020

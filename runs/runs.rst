@@ -3,8 +3,8 @@ Runs
 
 Every run below was made on this machine with the committed flow. Slack is at
 the slow corner (1.08 V, 125 C) with 0.2 ns setup uncertainty and 5% derates,
-ideal clocks and wire parasitics estimated from placement. No run has reached
-the clock tree, so hold, overflow and DRC are not measured yet (a dash).
+ideal clocks and wire parasitics estimated from placement, except in run 05,
+which has a built tree. A dash is a figure that the run did not measure.
 
 .. list-table::
    :header-rows: 1
@@ -92,4 +92,28 @@ the clock tree, so hold, overflow and DRC are not measured yet (a dash).
      - -
      - 33,924
      - 605,919
+     - 2085 x 1312
+   * - :doc:`05-clock-tree-and-first-route`
+     - a0c2aaa
+     - 1
+     - clock tree
+     - -0.130
+     - -8.72
+     - +0.030 (fast)
+     - -
+     - -
+     - 34,542 (33,924 + 618 hold)
+     - 
+     - 2085 x 1312
+   * - :doc:`05-clock-tree-and-first-route`
+     - a0c2aaa
+     - 1
+     - detailed route, stopped
+     - -0.931 (global route)
+     - -54.3
+     - -0.419 (fast)
+     - 4,865
+     - 2,496 after 4 iterations
+     - 34,542 and diodes
+     - 
      - 2085 x 1312

@@ -1,0 +1,181 @@
+source flow/common.tcl
+read_db $build/place/pds_place.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# CORNERS
+define_corners slow fast
+read_liberty -corner slow $cell_lib_slow
+read_liberty -corner slow $macro_lib_slow
+read_liberty -corner fast $cell_lib_fast
+read_liberty -corner fast $macro_lib_fast
+
+# SETUP
+read_sdc $flow_sdc
+set_wire_rc -signal -layer $signal_wire_layer
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal [join $routing_layers -]
+set_dont_use $dont_use
+
+# ROOT GATE
+# Global placement pulls the pixel clock's root gate toward its loads. It goes
+# back beside the pix_clk pin and stays there.
+set gate [$block findInst $pix_root_gate]
+set clock_pin [lindex [[$block findBTerm pix_clk] getBPins] 0]
+set pin_y [expr {([[$clock_pin getBBox] yMin] + [[$clock_pin getBBox] yMax]) / 2}]
+set row_pitch [[[lindex [$block getRows] 0] getSite] getHeight]
+set core [$block getCoreArea]
+set gate_y [expr {[$core yMin] + ($pin_y - [$core yMin]) / $row_pitch * $row_pitch}]
+$gate setLocation [$core xMin] $gate_y
+detailed_placement
+$gate setPlacementStatus FIRM
+puts [format "%s at %.2f %.2f um" $pix_root_gate {*}[lmap value [$gate getLocation] {expr {$value / double($dbu)}}]]
+
+# CLOCK TREE
+# Dummy loads are left out, since the builder finds no layout for them (CTS-0118).
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter \
+    -distance_between_buffers $clock_buffer_distance -dont_use_dummy_load
+repair_clock_nets
+detailed_placement
+
+# ROOT GATE OUTPUT
+# The builder puts the roots of the gated trees at the middle of their sinks,
+# so the root gate, a weak cell, drives a millimetre of wire (0.8 ns at the
+# slow corner). The roots are moved beside the gate, and each delay chain that
+# balances the ungated branch is shortened by the latency saved.
+proc clock_fanout {net {stop ""}} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[$inst getName] eq $stop} continue
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf* $master] || [string match sg13g2_slgcp* $master]} {
+            dict set found [$inst getName] cell
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    set found [dict merge $found [clock_fanout [$output getNet] $stop]]
+                }
+            }
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            dict set found [$inst getName]/CLK sink
+        }
+    }
+    return $found
+}
+
+proc mean_latency {clock pins} {
+    set times {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+        if {[dict exists $pins [get_full_name $pin]]} { lappend times [dict get $corners slow] }
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e9}]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set gated_net [[$gate findITerm GCLK] getNet]
+set gated [clock_fanout $gated_net]
+set gated_before [mean_latency pix_clk $gated]
+lassign [$gate getLocation] gate_x gate_y
+set step [expr {round(10.0 * $dbu)}]
+set x [expr {$gate_x + $step}]
+foreach iterm [$gated_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    [$iterm getInst] setLocation $x $gate_y
+    incr x $step
+}
+detailed_placement
+estimate_parasitics -placement
+set saved [expr {$gated_before - [mean_latency pix_clk $gated]}]
+
+proc is_delay {inst} { string match delaybuf_*_pix_clk [$inst getName] }
+
+proc single_load {inst} {
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+    }
+    return [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
+}
+
+set trim [expr {round($saved / $delay_buffer_delay)}]
+set removed {}
+foreach inst [$block getInsts] {
+    if {![is_delay $inst] || [dict exists $gated [$inst getName]]} continue
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [is_delay [$driver getInst]]} continue
+    set chain [list $inst]
+    while {[set next [single_load [lindex $chain end]]] ne "" && [is_delay $next]} {
+        lappend chain $next
+    }
+    foreach link [lrange $chain 0 [expr {$trim - 1}]] { lappend removed [$link getName] }
+}
+puts [format "root gate output: %.3f ns saved, %d delay buffers removed" $saved [llength $removed]]
+if {[llength $removed]} { remove_buffers {*}$removed }
+detailed_placement
+
+# PROPAGATED CLOCKS
+# Port budgets count from the mean clock arrival, so the constraints are read
+# again now that the tree exists.
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency -clocks pix_clk -scenes slow -digits 3 > $stage_dir/latency_before_repair.rpt
+
+# SETUP REPAIR
+repair_design -max_utilization $max_utilization
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+
+# HOLD REPAIR
+set before_hold {}
+foreach inst [$block getInsts] { dict set before_hold [$inst getName] 1 }
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+set_dont_use $dont_use
+detailed_placement
+check_placement -verbose
+
+set hold_count 0
+set hold_area 0.0
+foreach inst [$block getInsts] {
+    if {[dict exists $before_hold [$inst getName]]} continue
+    set master [$inst getMaster]
+    incr hold_count
+    set hold_area [expr {$hold_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+# REPORTS
+estimate_parasitics -placement
+set report $stage_dir/cts.rpt
+set file [open $report w]
+foreach clock {pix_clk apb_clk} {
+    set times {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+        lappend times [expr {[dict get $corners slow] * 1e9}]
+    }
+    puts $file [format "%-8s slow corner: %d registers, insertion %.3f to %.3f ns, skew %.3f ns" $clock \
+        [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+        [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+}
+foreach corner {slow fast} {
+    puts $file [format "%-4s setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" $corner \
+        [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max]] \
+        [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] min]]]
+}
+puts $file [format "hold cells added: %d, %.0f um2" $hold_count $hold_area]
+close $file
+puts [exec cat $report]
+report_clock_latency -clocks {pix_clk apb_clk} -scenes slow -digits 3 > $stage_dir/latency.rpt
+report_clock_skew -digits 3 >> $stage_dir/latency.rpt
+report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $stage_dir/worst_setup.rpt
+report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $stage_dir/worst_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt
+
+close_stage cts

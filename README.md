@@ -11,8 +11,9 @@ holds the weights, noise coefficients and line width.
 
 <img src="runs/place.png" width="480" alt="placed layout: SRAM columns in the north-west, datapath to the east">
 
-The block is not signed off. The flow ends at placement: clock tree, routing,
-GDS and the whole sign-off run are the next milestone.
+The block is not signed off. The flow is closed through placement. The clock
+tree stage runs but misses insertion delay and skew, and routing does not yet
+converge (runs record 05); GDS and the whole sign-off run are the next work.
 
 ## Targets and results
 
@@ -34,7 +35,10 @@ clock tree and extraction.
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20, no survivor | `make function` |
 | coverage | 90% of lines and branches | passed | `make function` |
 | APB clock 20 ns, scan shift 40 ns | | constraints in place, not yet timed after placement | |
-| hold, transition, insertion delay, skew, IR drop, idle power, hold-buffer area | see doc/plan.rst, Budgets | not measured: no clock tree yet | |
+| insertion delay, skew | 3.0 ns, 0.6 ns | 3.277 ns, 0.745 ns at the clock tree stage (missed) | [05](runs/05-clock-tree-and-first-route.rst) |
+| hold buffers | under 8% of cell area | 10,104 um2, 1.7%, at the clock tree stage | [05](runs/05-clock-tree-and-first-route.rst) |
+| routing | no overflow, no DRC | global route overflow 4,865; detailed route stopped | [05](runs/05-clock-tree-and-first-route.rst) |
+| transition, IR drop, idle power | see doc/plan.rst, Budgets | not measured: no routed database | |
 
 ## What is closed and open
 
@@ -44,8 +48,9 @@ full-size RTL at HIDDEN 1, the self-checking bench (twelve runs, all passing),
 coverage and mutants in CI, the constraints for both modes and the flow through
 placement with its floorplan check.
 
-Open, each listed in signoff/pending: clock tree, routing, GDS and every
-check that needs them; the scan shift simulation, the four-state reset
+Open, each listed in signoff/pending: the clock tree's insertion and skew,
+routing (the capture registers must stay at their own SRAM's pins), GDS and
+every check that needs them; the scan shift simulation, the four-state reset
 simulation and the other own measurements. The locked limits plan 62,000
 cells, twice the statement of work's figure; this is listed too.
 
@@ -63,7 +68,7 @@ holds the placed design to the floorplan and scan targets, shows that check
 failing on a bad input, and runs `signoff run --early` on the placed database.
 It takes about 10 minutes on 8 threads.
 
-Other targets: `make place` (the flow, stage by stage under build/pds, each
+Other targets: `make place` and `make cts` (the flow, stage by stage under build/pds, each
 stage redone only when its inputs' content changes), `make bench`,
 `make check-floorplan`. `HIDDEN` and `THREADS` are make variables (default 1
 and 8); runs repeat exactly at a fixed thread count.
