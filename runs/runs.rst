@@ -102,7 +102,7 @@ which has a built tree. A dash is a figure that the run did not measure.
      - +0.030 (fast)
      - -
      - -
-     - 34,542 (33,924 + 618 hold)
+     - not counted (618 hold cells added)
      - 
      - 2085 x 1312
    * - :doc:`05-clock-tree-and-first-route`
@@ -114,6 +114,6 @@ which has a built tree. A dash is a figure that the run did not measure.
      - -0.419 (fast)
      - 4,865
      - 2,496 after 4 iterations
-     - 34,542 and diodes
+     - not counted
      - 
      - 2085 x 1312
