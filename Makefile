@@ -13,7 +13,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 export BUILD_DIR := $(BUILD)
 export THREADS
 
-.PHONY: all synth scan floorplan pdn place cts route final picture check-floorplan check-floorplan-bad early cases-check bench function ci clean FORCE
+.PHONY: all signoff synth scan floorplan pdn place cts grt route final picture check-floorplan check-floorplan-bad early cases-check bench function ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: final picture
@@ -24,6 +24,7 @@ floorplan: $(BUILD)/floorplan/pds_floorplan.odb
 pdn: $(BUILD)/pdn/pds_pdn.odb
 place: $(BUILD)/place/pds_place.odb
 cts: $(BUILD)/cts/pds_cts.odb
+grt: $(BUILD)/grt/pds_grt.odb
 route: $(BUILD)/route/pds_route.odb
 final: $(BUILD)/final/pds_final.gds
 picture: $(BUILD)/place/pds_place.png
@@ -95,8 +96,15 @@ $(BUILD)/cts/inputs.sha: flow/cts.tcl $(COMMON) $(FLOW_SDC) $(BUILD)/place/pds_p
 $(BUILD)/cts/pds_cts.odb: $(BUILD)/cts/inputs.sha
 	$(call openroad_stage,cts)
 
-# ROUTING
-$(BUILD)/route/inputs.sha: flow/route.tcl $(COMMON) $(FLOW_SDC) $(BUILD)/cts/pds_cts.odb FORCE
+# GLOBAL ROUTING, REPAIR AND ANTENNAS
+$(BUILD)/grt/inputs.sha: flow/grt.tcl $(COMMON) $(FLOW_SDC) $(BUILD)/cts/pds_cts.odb FORCE
+	$(call stamp,THREADS=$(THREADS))
+
+$(BUILD)/grt/pds_grt.odb: $(BUILD)/grt/inputs.sha
+	$(call openroad_stage,grt)
+
+# DETAILED ROUTING
+$(BUILD)/route/inputs.sha: flow/route.tcl $(COMMON) $(FLOW_SDC) $(BUILD)/grt/pds_grt.odb FORCE
 	$(call stamp,THREADS=$(THREADS))
 
 $(BUILD)/route/pds_route.odb: $(BUILD)/route/inputs.sha
@@ -145,7 +153,24 @@ bench:
 function:
 	signoff run signoff/pds.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
-ci: cases-check function place picture check-floorplan check-floorplan-bad early
+ci: cases-check function place picture check-floorplan check-floorplan-bad early reset-fourstate reset-fourstate-bad
+
+# SIGN-OFF
+# The command runs whole, then every own check, and each reports even when
+# an earlier one failed.
+SIM_CHECKS_DIR := $(BUILD)/checks/sims
+POWER_DIR := $(BUILD)/checks/power
+
+signoff: final
+	@mkdir -p $(BUILD)/checks; status=0; \
+	signoff run signoff/pds.toml > $(BUILD)/checks/signoff.log 2>&1 || status=1; \
+	tail -1 $(BUILD)/checks/signoff.log; \
+	for target in own-layout-checks own-sim-checks own-power-checks; do \
+		$(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
+include $(wildcard mk/*.mk)
 
 clean:
 	rm -rf $(BUILD) $(SCRATCH)

@@ -3,7 +3,8 @@ Anjouan-PDS design plan
 
 Anjouan-PDS is the polarization demosaic and Stokes engine of a machine-vision
 camera processor. It is hardened flat on IHP SG13G2 as one level, ``pds``, with
-top module ``pds_top``. It takes one 12-bit pixel of a color-polarization mosaic
+top module ``pds_top``. Since there is one level, there is no timing across
+levels and no flat timing script; sign-off times the block alone. It takes one 12-bit pixel of a color-polarization mosaic
 per pixel clock and emits, for every pixel, the four angle intensities of its
 color, the degree of linear polarization (DoLP) and the angle of linear
 polarization (AoLP). The port and register behaviour is given in the interface
@@ -242,25 +243,32 @@ HIDDEN = 1 the script gives 2,085 x 1,312 um, with 0.85 mm2 of SRAM and
 0.61 mm2 of placed cells (placement baseline in the runs table).
 
 - The SRAMs form two columns of six in the north-west, unrotated (R0 and MX),
-  so that their Metal2 pins face three horizontal pin channels of about 80 um.
+  so that their Metal2 pins face three horizontal pin channels of 100 um.
   Channel b holds bank b of all four line slots, two SRAMs facing it from each
   side. Pairs stand back to back 20 um apart, and the columns 80 um apart. The
-  array is about 1,272 x 994 um.
-- The read capture registers and SRAM input drivers sit in the channels at the
-  pins. The bank mux sits where the channels open to the east, and the window
-  follows just east of it.
+  array is about 1,273 x 1,053 um.
+- Each read capture register is placed in the two rows at its own SRAM's pin
+  edge, under its A_DOUT pin, before global placement. The SRAMs block every
+  vertical track (Metal2 and Metal4) and Metal3, so no signal can cross a row
+  of SRAMs north to south, only through the gap between the columns or east of
+  the array. The bank mux joins words of all three channels, and global
+  placement puts it in the middle channel unless told otherwise, so the
+  channels are closed to global placement and the mux sits east of the array.
+  They are opened again for the tie, clock-tree and hold cells that belong at
+  the SRAM pins.
 - The input register and word packing sit in the south-west below the array,
   next to the pixel pins on the west edge. The datapath runs west to east
   through interpolation, reconciliation, Stokes, CORDIC and DoLP to the output
   register along the east edge.
 - The active configuration copy sits beside the interpolation network. The APB
   staging registers sit along the south edge by the APB and scan pins.
-- Macros get a 40 um halo except toward their pin channels, and the channels
-  carry a partial placement blockage so that logic does not choke their mouths.
+- Macros get a 40 um halo except toward their pin channels.
 - Signals use Metal1 to Metal5. The grid uses Metal1 rails, horizontal Metal5
-  straps and vertical TopMetal1 straps, with Metal5 crossing the SRAMs' Metal4
-  supply pins. The block's supply pins are the TopMetal1 straps, and TopMetal2
-  is left to the chip. Static drop is at most 3% on each rail.
+  straps and vertical TopMetal1 straps at 75.6 um. Over each SRAM, pairs of
+  2 um Metal5 straps every 30 um cross its Metal4 supply pins; a 10 um pitch
+  took 40% of the only horizontal layer left over the SRAMs. The block's
+  supply pins are the TopMetal1 straps, and TopMetal2 is left to the chip.
+  Static drop is at most 3% on each rail.
 
 Size
 ----

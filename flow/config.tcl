@@ -40,11 +40,10 @@ set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 
 # MACROS
 set macro_columns 2
-set macro_channel 80.0
+set macro_channel 100.0
 set macro_pair_gap 20.0
 set macro_column_gap 80.0
 set macro_halo 40.0
-set channel_blockage 50
 
 # PINS
 # prefix, edge, layer
@@ -66,7 +65,7 @@ set strap_layers {Metal5 TopMetal1}
 set strap_width {Metal5 1.0 TopMetal1 2.2}
 set strap_pitch {Metal5 75.6 TopMetal1 75.6}
 set macro_strap_width 2.0
-set macro_strap_pitch 10.0
+set macro_strap_pitch 30.0
 set supply_pin_layer TopMetal1
 
 # PLACEMENT
@@ -78,6 +77,7 @@ set setup_margin 0.05
 set max_utilization 75
 set tie_share_fanout 8
 set tie_share_span 30.0
+set capture_rows 2
 
 # CLOCK TREE
 set cell_lib_fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
@@ -86,10 +86,10 @@ set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_cluster_diameter 60
-set clock_buffer_distance 100
+set clock_buffer_distance 200
 set pix_root_gate u_pix_root_gate.u_cell
 set delay_buffer_delay 0.1  ;# buf_16 in a delay chain, slow corner
-set hold_margin 0.03
+set hold_margin 0.06
 # Delay cells stay out of synthesis but serve hold repair.
 set hold_cells sg13g2_dlygate*
 

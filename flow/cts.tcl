@@ -41,45 +41,69 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 repair_clock_nets
 detailed_placement
 
+# ROOT GATE INPUT
+# The builder hangs the root gate three buffers below the pin (0.45 ns at the
+# slow corner). The gate stands beside the pin, so it is driven from the pin
+# net itself, and buffers left without loads are removed.
+proc remove_unloaded {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} return
+    }
+    if {[llength [$net getBTerms]]} return
+    set driver [$net getFirstOutput]
+    odb::dbNet_destroy $net
+    if {$driver eq "NULL"} return
+    set inst [$driver getInst]
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    remove_unloaded $input
+}
+
+set pin_net [[$block findBTerm pix_clk] getNet]
+set gate_clock [$gate findITerm CLK]
+set old_net [$gate_clock getNet]
+if {$old_net ne $pin_net} {
+    $gate_clock disconnect
+    $gate_clock connect $pin_net
+    remove_unloaded $old_net
+}
+
 # ROOT GATE OUTPUT
 # The builder puts the roots of the gated trees at the middle of their sinks,
 # so the root gate, a weak cell, drives a millimetre of wire (0.8 ns at the
-# slow corner). The roots are moved beside the gate, and each delay chain that
-# balances the ungated branch is shortened by the latency saved.
-proc clock_fanout {net {stop ""}} {
+# slow corner). The roots are moved beside the gate.
+proc clock_fanout {net} {
     set found {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[$inst getName] eq $stop} continue
         set master [[$inst getMaster] getName]
         if {[string match sg13g2_buf* $master] || [string match sg13g2_slgcp* $master]} {
             dict set found [$inst getName] cell
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    set found [dict merge $found [clock_fanout [$output getNet] $stop]]
+                    set found [dict merge $found [clock_fanout [$output getNet]]]
                 }
             }
-        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-            dict set found [$inst getName]/CLK sink
+        } else {
+            dict set found [string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName] sink
         }
     }
     return $found
 }
 
-proc mean_latency {clock pins} {
+# Mean slow-corner latency in ns of the sinks inside (or outside) a fanout.
+# The timer's pin names carry no escapes, so the fanout's names are stored
+# without them.
+proc mean_latency {clock pins inside} {
     set times {}
     dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
-        if {[dict exists $pins [get_full_name $pin]]} { lappend times [dict get $corners slow] }
+        if {[dict exists $pins [get_full_name $pin]] == $inside} { lappend times [dict get $corners slow] }
     }
     return [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e9}]
 }
 
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 set gated_net [[$gate findITerm GCLK] getNet]
-set gated [clock_fanout $gated_net]
-set gated_before [mean_latency pix_clk $gated]
 lassign [$gate getLocation] gate_x gate_y
 set step [expr {round(10.0 * $dbu)}]
 set x [expr {$gate_x + $step}]
@@ -89,8 +113,16 @@ foreach iterm [$gated_net getITerms] {
     incr x $step
 }
 detailed_placement
+
+# UNGATED BRANCH
+# The builder balances the ungated registers against the gated tree with
+# delay chains. Once the gated tree is shorter, each chain loses as many links
+# as the difference of the mean latencies allows.
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set saved [expr {$gated_before - [mean_latency pix_clk $gated]}]
+set gated [clock_fanout $gated_net]
+set gated_mean [mean_latency pix_clk $gated 1]
+set ungated_mean [mean_latency pix_clk $gated 0]
 
 proc is_delay {inst} { string match delaybuf_*_pix_clk [$inst getName] }
 
@@ -102,7 +134,7 @@ proc single_load {inst} {
     return [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
 }
 
-set trim [expr {round($saved / $delay_buffer_delay)}]
+set trim [expr {max(0, round(($ungated_mean - $gated_mean) / $delay_buffer_delay))}]
 set removed {}
 foreach inst [$block getInsts] {
     if {![is_delay $inst] || [dict exists $gated [$inst getName]]} continue
@@ -114,7 +146,8 @@ foreach inst [$block getInsts] {
     }
     foreach link [lrange $chain 0 [expr {$trim - 1}]] { lappend removed [$link getName] }
 }
-puts [format "root gate output: %.3f ns saved, %d delay buffers removed" $saved [llength $removed]]
+puts [format "mean latency gated %.3f ns, ungated %.3f ns, %d delay buffers removed" \
+    $gated_mean $ungated_mean [llength $removed]]
 if {[llength $removed]} { remove_buffers {*}$removed }
 detailed_placement
 

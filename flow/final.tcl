@@ -20,6 +20,7 @@ check_placement -verbose
 # written ahead of it.
 write_db $stage_dir/pds_final.odb
 write_def $stage_dir/pds_final.def
+write_verilog $stage_dir/pds_final.v
 
 # EXTRACTION
 set ::clock_tree_built 1

@@ -102,9 +102,9 @@ foreach inst $macros {
     lappend boxes $name $x1 $y1 $x2 $y2
 }
 
-# HALOS AND CHANNELS
-# Each macro is ringed by a hard blockage except on its pin edge, and each
-# channel gets a partial blockage that keeps room for the capture registers.
+# HALOS
+# Each macro is ringed by a hard blockage except on its pin edge. The pin
+# channels are closed to global placement alone (see the place stage).
 proc blockage {x1 y1 x2 y2 {density 100}} {
     set x1 [expr {max($x1, $::margin_x)}]
     set y1 [expr {max($y1, $::margin_y)}]
@@ -133,11 +133,6 @@ foreach inst $macros {
     }
 }
 
-for {set bank 0} {$bank < 3} {incr bank} {
-    set bottom [expr {[lindex $rows [expr {2 * $bank + 1}] 0] + $macro_height}]
-    set top [lindex $rows [expr {2 * $bank}] 0]
-    blockage $core_left $bottom $array_right $top $channel_blockage
-}
 
 # PINS
 proc ports_with_prefix {prefix} {

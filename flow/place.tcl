@@ -13,8 +13,93 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal [join $routing_layers -]
 set_dont_use $dont_use
 
+# CAPTURE REGISTERS
+# A_DOUT settles late, and each read word fans out to four ages of the bank
+# mux, so the placer pulls capture registers away from their SRAM and the read
+# nets then cross the array. Each capture register is placed in the rows at its
+# own SRAM's pin edge, under its A_DOUT pin, and held there through global
+# placement.
+proc row_at {y} {
+    foreach row [[ord::get_db_block] getRows] {
+        if {[lindex [$row getOrigin] 1] == $y} { return $row }
+    }
+    fail "no row at y = $y"
+}
+
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set core_x [[$block getCoreArea] xMin]
+set core_y [[$block getCoreArea] yMin]
+set captured {}
+foreach sram [masters_named $macro_master] {
+    set box [$sram getBBox]
+    set pins {}
+    foreach iterm [$sram getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
+        set loads {}
+        foreach load [[$iterm getNet] getITerms] {
+            if {$load ne $iterm && [$load isInputSignal]} { lappend loads [$load getInst] }
+        }
+        if {[llength $loads] != 1} {
+            fail "[$sram getName]/[[$iterm getMTerm] getName] drives [llength $loads] loads, not one capture register"
+        }
+        set pin [$iterm getBBox]
+        lappend pins [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [lindex $loads 0]]
+    }
+    set index 0
+    foreach entry [lsort -integer -index 0 $pins] {
+        lassign $entry pin_x flop
+        set depth [expr {$index % $capture_rows}]
+        if {[$sram getOrient] eq "R0"} {
+            set edge [expr {$core_y + ([$box yMin] - $core_y) / $row_height * $row_height}]
+            set y [expr {$edge - ($depth + 1) * $row_height}]
+        } else {
+            set edge [expr {$core_y + ([$box yMax] - $core_y + $row_height - 1) / $row_height * $row_height}]
+            set y [expr {$edge + $depth * $row_height}]
+        }
+        set width [[$flop getMaster] getWidth]
+        set x [expr {$core_x + ($pin_x - $width / 2 - $core_x) / $site_width * $site_width}]
+        $flop setOrient [[row_at $y] getOrient]
+        $flop setLocation $x $y
+        $flop setPlacementStatus FIRM
+        lappend captured $flop
+        incr index
+    }
+}
+puts "capture registers placed at their SRAM pins: [llength $captured]"
+
+# CHANNELS
+# Global placement puts the bank mux, which joins words of all three pin
+# channels, into the middle channel, and its inputs then cross SRAMs, which
+# leave no vertical track. The channels are closed to global placement, so
+# the mux goes east of the array, and opened again for the tie, clock and
+# hold cells that belong at the SRAM pins.
+set channels {}
+foreach lower [masters_named $macro_master] {
+    if {[$lower getOrient] ne "MX"} continue
+    set bottom [[$lower getBBox] yMax]
+    set top {}
+    foreach upper [masters_named $macro_master] {
+        set y [[$upper getBBox] yMin]
+        if {[$upper getOrient] eq "R0" && $y > $bottom && ($top eq "" || $y < $top)} { set top $y }
+    }
+    if {$top eq ""} { fail "no SRAM faces [$lower getName] across its channel" }
+    dict set channels $bottom $top
+}
+set array_right 0
+foreach sram [masters_named $macro_master] {
+    set array_right [expr {max($array_right, [[$sram getBBox] xMax])}]
+}
+set closed {}
+dict for {bottom top} $channels {
+    lappend closed [odb::dbBlockage_create $block $core_x $bottom $array_right $top]
+}
+puts "pin channels closed to global placement: [llength $closed]"
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
+foreach flop $captured { $flop setPlacementStatus PLACED }
+foreach box $closed { odb::dbBlockage_destroy $box }
 
 # SCAN CHAINS
 # Chains are stitched here by location, since sign-off does not trace them.

@@ -1,5 +1,5 @@
 source flow/common.tcl
-read_db $build/cts/pds_cts.odb
+read_db $build/grt/pds_grt.odb
 
 set block [ord::get_db_block]
 
@@ -18,91 +18,14 @@ set_wire_rc -signal -layer $signal_wire_layer
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
 
-# SRAM ANTENNAS
-# The SRAM's abstract carries no antenna values, so check_antennas never sees
-# a long net into or out of it. Every such net gets a diode beside each gate
-# that it reaches, at the SRAM pin for inputs and at the loads for outputs.
-# Nets from tie cells are left alone.
-proc driver_master {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [[[$iterm getInst] getMaster] getName] }
-    }
-    return ""
-}
-
-set diode_master [[ord::get_db] findMaster $diode_cell]
-set guarded {}
-foreach sram [masters_named $macro_master] {
-    foreach iterm [$sram getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-        if {[$iterm isInputSignal]} {
-            if {![string match sg13g2_tie* [driver_master $net]]} { lappend guarded $iterm }
-        } elseif {[$iterm isOutputSignal]} {
-            foreach load [$net getITerms] {
-                if {$load ne $iterm && [$load isInputSignal]} { lappend guarded $load }
-            }
-        }
-    }
-}
-set index 0
-foreach iterm $guarded {
-    set box [$iterm getBBox]
-    set diode [odb::dbInst_create $block $diode_master sram_antenna_$index]
-    $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-    $diode setPlacementStatus PLACED
-    [$diode findITerm A] connect [$iterm getNet]
-    incr index
-}
-puts "sram antennas: $index diodes"
-global_connect
-detailed_placement
-check_placement -verbose
-
-# GLOBAL ROUTE
-# Under overflow the global router drops the tree's non-default rule one
-# clock net per round of rip-up, so it never ends. Clock nets are routed with
-# the default rule instead.
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
-}
-foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-# The SRAM array overflows: most of it lies over the SRAMs (3,800 of 4,865),
-# from nets that cross the array north to south where Metal2 and Metal4 are
-# blocked. Until the floorplan gives those nets room, global routing stops
-# after a bounded number of rip-up rounds and the detailed router takes the
-# overflow as it stands.
-global_route -congestion_report_file $stage_dir/congestion.rpt -congestion_iterations $congestion_iterations \
-    -allow_congestion -verbose
-estimate_parasitics -global_routing
-set report $stage_dir/route.rpt
-set file [open $report w]
-foreach corner {slow fast} {
-    puts $file [format "global route, %-4s setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" $corner \
-        [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]] \
-        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max]] \
-        [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]] \
-        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] min]]]
-}
-close $file
-report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $stage_dir/worst_setup.rpt
-report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $stage_dir/worst_hold.rpt
-
-# ANTENNAS
-# The reroute after each round must accept the same SRAM pin overflow, or it
-# never ends.
-repair_antennas $diode_cell -iterations $antenna_iterations -allow_congestion
-check_antennas -report_file $stage_dir/antenna.rpt
-
 # DETAILED ROUTE
 detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
 set violations 0
 if {[file exists $stage_dir/drc.rpt]} {
     set violations [regexp -all -line {^violation type} [exec cat $stage_dir/drc.rpt]]
 }
-set file [open $report a]
+set report $stage_dir/route.rpt
+set file [open $report w]
 puts $file "detailed route violations: $violations"
 close $file
 puts [exec cat $report]
