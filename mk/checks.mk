@@ -1,0 +1,96 @@
+BUILD ?= build/pds
+FINAL_ODB ?= $(BUILD)/final/pds_final.odb
+FINAL_SPEF ?= $(BUILD)/final/pds_final_max.spef
+THREADS ?= 4
+# SPEF=none times the clock tree on placement estimates instead.
+SPEF ?= $(FINAL_SPEF)
+CHECK_TIMEOUT ?= 1800
+CHECK_LOGS = $(BUILD)/checks
+CHECK_OPENROAD = timeout $(CHECK_TIMEOUT) openroad -no_init -no_splash -exit -threads $(THREADS)
+
+CLOCK_TREE_CASE := tests/cases/clock_tree_late_sink.tcl
+UTILIZATION_CASE := tests/cases/utilization_core_shrunk.tcl
+HOLD_BUFFERS_CASE := tests/cases/hold_buffers_delay_flood.tcl
+
+OWN_CHECKS := check-clock-tree check-utilization check-hold-buffers \
+	check-clock-tree-bad check-utilization-bad check-hold-buffers-bad
+
+.PHONY: $(OWN_CHECKS) own-layout-checks
+
+# RUNNING A CHECK
+# The checks read the databases as they stand and never start the flow, so a
+# missing database or SPEF fails the check.
+define run_check
+	@mkdir -p $(CHECK_LOGS)
+	@ODB=$(FINAL_ODB) SPEF=$(SPEF) CASE= $(CHECK_OPENROAD) scripts/check_$(1).tcl \
+		> $(CHECK_LOGS)/$(1).log 2>&1; status=$$?; \
+		grep -Ev '^\[(INFO|WARNING) ' $(CHECK_LOGS)/$(1).log; exit $$status
+endef
+
+# A bad case must make the check fail with its own FAIL line.
+define run_bad_case
+	@mkdir -p $(CHECK_LOGS)
+	@if ODB=$(FINAL_ODB) SPEF=$(SPEF) CASE=$(2) $(CHECK_OPENROAD) scripts/check_$(1).tcl \
+		> $(CHECK_LOGS)/$(1)_bad.log 2>&1; then \
+		grep -Ev '^\[(INFO|WARNING) ' $(CHECK_LOGS)/$(1)_bad.log; echo "check_$(1) passed the bad case $(2)"; exit 1; fi
+	@grep -E '^(case:|latest 1 |FAIL|Error|\[ERROR)' $(CHECK_LOGS)/$(1)_bad.log
+	@grep -q '^FAIL $(1) ' $(CHECK_LOGS)/$(1)_bad.log \
+		|| { echo "check_$(1) stopped without a verdict on $(2)"; exit 1; }
+endef
+
+# CHECKS
+check-clock-tree:
+	$(call run_check,clock_tree)
+
+check-utilization:
+	$(call run_check,utilization)
+
+check-hold-buffers:
+	$(call run_check,hold_buffers)
+
+# BAD CASES
+# The delayed flip-flop must come out as the latest sink and break the
+# insertion limit. The design's own figures may miss the limits as well, so
+# the FAIL line alone does not show that the case was seen.
+check-clock-tree-bad: $(CLOCK_TREE_CASE)
+	$(call run_bad_case,clock_tree,$<)
+	@log=$(CHECK_LOGS)/clock_tree_bad.log; \
+		sink=$$(sed -n 's/^case: .* ahead of //p' $$log); \
+		latest=$$(awk '$$1 == "latest" && $$2 == 1 { print $$NF }' $$log); \
+		if [ -z "$$sink" ] || [ "$$sink" != "$$latest" ] || ! grep -q '^FAIL clock_tree .*insertion over' $$log; then \
+			echo "check_clock_tree failed for another reason"; exit 1; fi
+	@echo "check_clock_tree rejected $< as expected"
+
+check-utilization-bad: $(UTILIZATION_CASE)
+	$(call run_bad_case,utilization,$<)
+	@grep -q '^case: core shrunk' $(CHECK_LOGS)/utilization_bad.log \
+		&& grep -q '^FAIL utilization .*above the band' $(CHECK_LOGS)/utilization_bad.log \
+		|| { echo "check_utilization failed for another reason"; exit 1; }
+	@echo "check_utilization rejected $< as expected"
+
+check-hold-buffers-bad: $(HOLD_BUFFERS_CASE)
+	$(call run_bad_case,hold_buffers,$<)
+	@grep -q '^sg13g2_dlygate[^ ]* *other ' $(CHECK_LOGS)/hold_buffers_bad.log \
+		&& grep -q '^FAIL hold_buffers .*over the limit' $(CHECK_LOGS)/hold_buffers_bad.log \
+		|| { echo "check_hold_buffers failed for another reason"; exit 1; }
+	@echo "check_hold_buffers rejected $< as expected"
+
+# SUMMARY
+# Every check runs even after a failure. A bad case passes when its check
+# rejected it for the intended reason.
+own-layout-checks:
+	@mkdir -p $(CHECK_LOGS)
+	@failed=0; \
+	printf '%-24s %-6s %s\n' check result figure > $(CHECK_LOGS)/summary.txt; \
+	for target in $(OWN_CHECKS); do \
+		log=$(CHECK_LOGS)/$$(echo $$target | sed 's/^check-//; s/-/_/g').log; \
+		rm -f $$log; \
+		if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target \
+			> $(CHECK_LOGS)/$$target.out 2>&1; then result=PASS; else result=FAIL; failed=1; fi; \
+		case $$target in *-bad) verdict='check \1, ';; *) verdict='';; esac; \
+		figure=$$(sed -n "s/^\(PASS\|FAIL\) [a-z_]* /$$verdict/p" $$log 2>/dev/null | tail -1); \
+		[ -n "$$figure" ] || figure="no verdict, see $(CHECK_LOGS)/$$target.out"; \
+		printf '%-24s %-6s %s\n' $$target $$result "$$figure" >> $(CHECK_LOGS)/summary.txt; \
+	done; \
+	cat $(CHECK_LOGS)/summary.txt; \
+	exit $$failed

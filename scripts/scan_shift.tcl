@@ -1,0 +1,3 @@
+# NETLIST OF A STAGE DATABASE
+read_db $::env(SCAN_DB)
+write_verilog $::env(SCAN_NETLIST)
