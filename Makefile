@@ -4,7 +4,7 @@ BUILD ?= build/pds
 SCRATCH ?= build/flow
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SDC := constraints/pds_flow.sdc constraints/pds_common.sdc
-COMMON := flow/config.tcl flow/common.tcl
+COMMON := flow/config.tcl flow/common.tcl flow/parasitics.tcl
 PYTHON_EXE ?= /opt/eda/bin/python3
 PDK_ROOT ?= /opt/pdk
 export PDK_ROOT

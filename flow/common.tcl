@@ -1,4 +1,5 @@
 source flow/config.tcl
+source flow/parasitics.tcl
 set build $::env(BUILD_DIR)
 set stage_dir $::env(STAGE_DIR)
 set_thread_count $::env(THREADS)
@@ -48,3 +49,4 @@ proc masters_named {pattern} {
     }
     return $found
 }
+

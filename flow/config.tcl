@@ -70,8 +70,20 @@ set supply_pin_layer TopMetal1
 
 # PLACEMENT
 set routing_layers {Metal1 Metal5}
-set signal_wire_layer Metal3
-set clock_wire_layer Metal4
+# Wire resistance (kohm/um) and capacitance (pF/um) as correlated against
+# extraction with IHP_rcx_patterns.rules, the rules that sign-off extracts
+# with; the kit's LEF values read half the capacitance. Sign-off takes the
+# capacitance 12% up for max RC and 12% down for min RC, and so does the flow.
+set layer_rc {
+    Metal1 8.54576e-03 1.0e-10
+    Metal2 2.53519e-03 1.69121e-04
+    Metal3 1.54329e-03 1.82832e-04
+    Metal4 6.31424e-04 1.66454e-04
+    Metal5 6.84051e-04 8.57431e-05
+}
+set signal_wire_rc {2.07259e-03 1.73072e-04}
+set clock_wire_rc {2.48603e-03 1.44812e-04}
+set corner_capacitance {slow 1.12 fast 0.88}
 set place_density 0.62
 set setup_margin 0.05
 set max_utilization 75
@@ -98,9 +110,11 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set congestion_iterations 10
 set diode_cell sg13g2_antennanp
 set antenna_iterations 3
+set antenna_margin 30
 
 # FILL AND GDS
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set rcx_rules $flow_home/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 set eco_transition 0.8
 set eco_hold_margin 0.020

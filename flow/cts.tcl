@@ -13,8 +13,7 @@ read_liberty -corner fast $macro_lib_fast
 
 # SETUP
 read_sdc $flow_sdc
-set_wire_rc -signal -layer $signal_wire_layer
-set_wire_rc -clock -layer $clock_wire_layer
+set_wire_parasitics
 set_routing_layers -signal [join $routing_layers -]
 set_dont_use $dont_use
 
@@ -149,6 +148,54 @@ foreach inst [$block getInsts] {
 puts [format "mean latency gated %.3f ns, ungated %.3f ns, %d delay buffers removed" \
     $gated_mean $ungated_mean [llength $removed]]
 if {[llength $removed]} { remove_buffers {*}$removed }
+detailed_placement
+
+# CLOCK FANOUT
+# Small gated trees can end in one buffer that drives every sink, past the
+# kit's fanout limit of 8. Such a net gets a leaf buffer for each group of
+# sinks in order of x.
+set leaf_master [[ord::get_db] findMaster [lindex $clock_buffers end]]
+set split 0
+foreach net [$block getNets] {
+    if {[llength [$net getBTerms]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend loads [list $iterm $x $y]
+        }
+    }
+    set count [llength $loads]
+    if {$count <= $clock_cluster_size} continue
+    set groups [expr {($count + $clock_cluster_size - 1) / $clock_cluster_size}]
+    if {$groups > $clock_cluster_size} { fail "clock net [$net getName] has $count sinks" }
+    set loads [lsort -integer -index 1 $loads]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $loads [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]]
+        set name clkfan_${split}_$group
+        set buffer [odb::dbInst_create $block $leaf_master $name]
+        set leaf [odb::dbNet_create $block ${name}_net]
+        $leaf setSigType CLOCK
+        set sum_x 0
+        set sum_y 0
+        foreach member $members {
+            lassign $member iterm x y
+            $iterm disconnect
+            $iterm connect $leaf
+            incr sum_x $x
+            incr sum_y $y
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $leaf
+        $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+        $buffer setPlacementStatus PLACED
+    }
+    puts "clock net [$net getName]: $count sinks split over $groups leaf buffers"
+    incr split
+}
+global_connect
 detailed_placement
 
 # PROPAGATED CLOCKS

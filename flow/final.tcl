@@ -26,11 +26,13 @@ write_verilog $stage_dir/pds_final.v
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 max
-extract_parasitics -ext_model_file $rcx_rules.max.magic.rules
-write_spef $stage_dir/pds_final_max.spef
-extract_parasitics -ext_model_file $rcx_rules.min.magic.rules
-write_spef $stage_dir/pds_final_min.spef
+define_process_corner -ext_model_index 0 nominal
+foreach {corner file} {slow max fast min} {
+    extract_parasitics -ext_model_file $rcx_rules
+    set factor [dict get $corner_capacitance $corner]
+    adjust_rc -cc_factor $factor -gndc_factor $factor
+    write_spef $stage_dir/pds_final_$file.spef
+}
 read_spef -corner slow $stage_dir/pds_final_max.spef
 read_spef -corner fast $stage_dir/pds_final_min.spef
 

@@ -102,6 +102,11 @@ foreach inst $macros {
     lappend boxes $name $x1 $y1 $x2 $y2
 }
 
+# ROWS
+# Rows, and with them the Metal1 rails, stop at the SRAMs, whose Metal1 is
+# all obstruction.
+cut_rows -halo_width_x 0 -halo_width_y 0
+
 # HALOS
 # Each macro is ringed by a hard blockage except on its pin edge. The pin
 # channels are closed to global placement alone (see the place stage).

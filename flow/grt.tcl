@@ -14,8 +14,7 @@ read_liberty -corner fast $macro_lib_fast
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
-set_wire_rc -signal -layer $signal_wire_layer
-set_wire_rc -clock -layer $clock_wire_layer
+set_wire_parasitics
 set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
 
 # SRAM ANTENNAS
@@ -88,6 +87,11 @@ report_slack $file "global route"
 # REPAIR ON ROUTED PARASITICS
 # Routed wires add hold delay to some paths and take it from others, so
 # setup and hold are repaired once more before detailed routing.
+repair_design -max_utilization $max_utilization
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $stage_dir/congestion_design.rpt
+estimate_parasitics -global_routing
 unset_dont_use $hold_cells
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
@@ -102,7 +106,9 @@ report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {
 report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $stage_dir/worst_hold.rpt
 
 # ANTENNAS
-repair_antennas $diode_cell -iterations $antenna_iterations
+# Detailed routing lengthens some nets past the global route's estimate, so
+# the repair keeps a margin under the rule.
+repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
 check_antennas -report_file $stage_dir/antenna.rpt
 puts [exec cat $report]
 

@@ -133,7 +133,7 @@ module pds_regs #(
   logic [11:0] noise_a_stage;
   logic [15:0] noise_b_stage;
   logic [7:0]  noise_c_stage;
-  logic [23:0] weight_stage [WEIGHT_WORDS];
+  logic [WEIGHT_WORDS-1:0][23:0] weight_stage;  // packed, so that every elaboration names its bits alike
   logic [11:0] bias_stage [BIAS_WORDS];
 
   always_ff @(posedge storage_clk) begin

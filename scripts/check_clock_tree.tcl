@@ -56,8 +56,8 @@ foreach name [concat $clock $info_clocks] {
 # PARASITICS
 if {$spef eq "none"} {
     set parasitics "placement estimate, not extracted"
-    set_wire_rc -signal -layer $signal_wire_layer
-    set_wire_rc -clock -layer $clock_wire_layer
+    source flow/parasitics.tcl
+    set_wire_parasitics
 } else {
     set parasitics "from SPEF $spef"
     read_spef -corner $corner $spef
