@@ -44,6 +44,7 @@ set macro_channel 100.0
 set macro_pair_gap 20.0
 set macro_column_gap 80.0
 set macro_halo 40.0
+set macro_row_gap 1.0
 
 # PINS
 # prefix, edge, layer
@@ -107,7 +108,7 @@ set hold_cells sg13g2_dlygate*
 
 # ROUTING
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-set congestion_iterations 10
+set congestion_iterations 40
 set diode_cell sg13g2_antennanp
 set antenna_iterations 3
 set antenna_margin 30

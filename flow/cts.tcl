@@ -102,6 +102,34 @@ proc mean_latency {clock pins inside} {
     return [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e9}]
 }
 
+# The builder also delays the whole gated tree, right at the gate, to meet
+# the ungated branch. That chain goes, and the ungated branch is shortened
+# below instead.
+proc is_delay {inst} { string match delaybuf_*_pix_clk [$inst getName] }
+
+proc single_load {inst} {
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+    }
+    return [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
+}
+
+set head {}
+foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend head [$iterm getInst] }
+}
+set removed {}
+if {[llength $head] == 1 && [is_delay [lindex $head 0]]} {
+    set link [lindex $head 0]
+    while {$link ne "" && [is_delay $link]} {
+        lappend removed [$link getName]
+        set link [single_load $link]
+    }
+}
+puts "root gate output: [llength $removed] delay buffers removed"
+if {[llength $removed]} { remove_buffers {*}$removed }
+
 set gated_net [[$gate findITerm GCLK] getNet]
 lassign [$gate getLocation] gate_x gate_y
 set step [expr {round(10.0 * $dbu)}]
@@ -117,38 +145,33 @@ detailed_placement
 # The builder balances the ungated registers against the gated tree with
 # delay chains. Once the gated tree is shorter, each chain loses as many links
 # as the difference of the mean latencies allows.
+# Each round measures again, since a link's delay depends on its wires.
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set gated [clock_fanout $gated_net]
-set gated_mean [mean_latency pix_clk $gated 1]
-set ungated_mean [mean_latency pix_clk $gated 0]
-
-proc is_delay {inst} { string match delaybuf_*_pix_clk [$inst getName] }
-
-proc single_load {inst} {
-    set loads {}
-    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-        if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set gated [clock_fanout $gated_net]
+    set gated_mean [mean_latency pix_clk $gated 1]
+    set ungated_mean [mean_latency pix_clk $gated 0]
+    set trim [expr {round(($ungated_mean - $gated_mean) / $delay_buffer_delay)}]
+    set removed {}
+    if {$trim > 0} {
+        foreach inst [$block getInsts] {
+            if {![is_delay $inst] || [dict exists $gated [$inst getName]]} continue
+            set driver [[[$inst findITerm A] getNet] getFirstOutput]
+            if {$driver ne "NULL" && [is_delay [$driver getInst]]} continue
+            set chain [list $inst]
+            while {[set next [single_load [lindex $chain end]]] ne "" && [is_delay $next]} {
+                lappend chain $next
+            }
+            foreach link [lrange $chain 0 [expr {$trim - 1}]] { lappend removed [$link getName] }
+        }
     }
-    return [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
+    puts [format "mean latency gated %.3f ns, ungated %.3f ns, %d delay buffers removed" \
+        $gated_mean $ungated_mean [llength $removed]]
+    if {![llength $removed]} break
+    remove_buffers {*}$removed
+    detailed_placement
 }
-
-set trim [expr {max(0, round(($ungated_mean - $gated_mean) / $delay_buffer_delay))}]
-set removed {}
-foreach inst [$block getInsts] {
-    if {![is_delay $inst] || [dict exists $gated [$inst getName]]} continue
-    set driver [[[$inst findITerm A] getNet] getFirstOutput]
-    if {$driver ne "NULL" && [is_delay [$driver getInst]]} continue
-    set chain [list $inst]
-    while {[set next [single_load [lindex $chain end]]] ne "" && [is_delay $next]} {
-        lappend chain $next
-    }
-    foreach link [lrange $chain 0 [expr {$trim - 1}]] { lappend removed [$link getName] }
-}
-puts [format "mean latency gated %.3f ns, ungated %.3f ns, %d delay buffers removed" \
-    $gated_mean $ungated_mean [llength $removed]]
-if {[llength $removed]} { remove_buffers {*}$removed }
-detailed_placement
 
 # CLOCK FANOUT
 # Small gated trees can end in one buffer that drives every sink, past the

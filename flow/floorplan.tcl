@@ -103,9 +103,10 @@ foreach inst $macros {
 }
 
 # ROWS
-# Rows, and with them the Metal1 rails, stop at the SRAMs, whose Metal1 is
-# all obstruction.
-cut_rows -halo_width_x 0 -halo_width_y 0
+# Rows, and with them the Metal1 rails and fill, stop short of the SRAMs.
+# The SRAM's Metal1 is all obstruction, and cells that abut its edge break the
+# kit's well and implant spacing rules (NW.d, pSD.c) against its own devices.
+cut_rows -halo_width_x $macro_row_gap -halo_width_y $macro_row_gap
 
 # HALOS
 # Each macro is ringed by a hard blockage except on its pin edge. The pin

@@ -8,8 +8,7 @@ set dbu [$block getDbUnitsPerMicron]
 read_sdc $flow_sdc
 # Wire parasitics come from the kit's LEF layer values, which read somewhat
 # optimistic against extraction.
-set_wire_rc -signal -layer $signal_wire_layer
-set_wire_rc -clock -layer $clock_wire_layer
+set_wire_parasitics
 set_routing_layers -signal [join $routing_layers -]
 set_dont_use $dont_use
 
@@ -30,6 +29,7 @@ set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set core_x [[$block getCoreArea] xMin]
 set core_y [[$block getCoreArea] yMin]
+set row_gap [expr {round($macro_row_gap * [$block getDbUnitsPerMicron])}]
 set captured {}
 foreach sram [masters_named $macro_master] {
     set box [$sram getBBox]
@@ -51,10 +51,10 @@ foreach sram [masters_named $macro_master] {
         lassign $entry pin_x flop
         set depth [expr {$index % $capture_rows}]
         if {[$sram getOrient] eq "R0"} {
-            set edge [expr {$core_y + ([$box yMin] - $core_y) / $row_height * $row_height}]
+            set edge [expr {$core_y + ([$box yMin] - $row_gap - $core_y) / $row_height * $row_height}]
             set y [expr {$edge - ($depth + 1) * $row_height}]
         } else {
-            set edge [expr {$core_y + ([$box yMax] - $core_y + $row_height - 1) / $row_height * $row_height}]
+            set edge [expr {$core_y + ([$box yMax] + $row_gap - $core_y + $row_height - 1) / $row_height * $row_height}]
             set y [expr {$edge + $depth * $row_height}]
         }
         set width [[$flop getMaster] getWidth]

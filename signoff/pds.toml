@@ -24,6 +24,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are added by the flow after synthesis; scan_out is tied low in the RTL"
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word aligned; the byte offset bits are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the widest register, a weight word, holds 24 bits"
+
+[[allow]]
+what = "unread_input"
+names = ["pix_in_data[15]"]
+reason = "reserved bit of the pixel word"
+
 [power]
 workload = "test=workload"
 
