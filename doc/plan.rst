@@ -298,3 +298,16 @@ Budgets
 - Clock tree: insertion at most 3.0 ns and skew at most 0.6 ns at the slow
   corner.
 - Pins: 19 west, 68 east and 101 south.
+- Wires: the flow estimates wires with values correlated against extraction
+  with IHP_rcx_patterns.rules (about 0.17 fF/um on Metal2 to Metal4), 12%
+  up at the slow corner and 12% down at the fast one, as sign-off extracts.
+  The kit's LEF values give about half that capacitance.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 293c4ba. Its last change packed the weight
+staging array, so that the flat elaboration of synthesis and the
+hierarchical one of sign-off name its bits alike. Later RTL changes need a
+reason from a report, a review or a failing test, and are recorded in the
+commit that makes them.

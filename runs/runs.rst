@@ -4,7 +4,8 @@ Runs
 Every run below was made on this machine with the committed flow. Slack is at
 the slow corner (1.08 V, 125 C) with 0.2 ns setup uncertainty and 5% derates,
 ideal clocks and wire parasitics estimated from placement, except in run 05,
-which has a built tree. A dash is a figure that the run did not measure.
+which has a built tree, and run 06, which is sign-off's own figure on the
+routed and extracted layout. A dash is a figure that the run did not measure.
 
 .. list-table::
    :header-rows: 1
@@ -116,4 +117,16 @@ which has a built tree. A dash is a figure that the run did not measure.
      - 2,496 after 4 iterations
      - not counted
      - 
+     - 2085 x 1312
+   * - :doc:`06-first-routed-pass` (sign-off)
+     - 703576b
+     - 1
+     - GDS, whole sign-off run
+     - -3.033
+     - -49.0
+     - +0.043 (fast)
+     - 0
+     - 0 router, 171,925 deck markers
+     - 37,417
+     - 669,223
      - 2085 x 1312
