@@ -180,7 +180,8 @@ proc spread_pins {names edge from to} {
 }
 
 # Pixel inputs enter low on the west edge, under the array.
-spread_pins [dict get $edges west] west [expr {$margin_y + 20.0}] [expr {$margin_y + 20.0 + $pix_in_span}]
+set pix_in_top [expr {min($margin_y + 20.0 + $pix_in_span, $array_bottom - 10.0)}]
+spread_pins [dict get $edges west] west [expr {$margin_y + 20.0}] $pix_in_top
 spread_pins [dict get $edges east] east [expr {$margin_y + 20.0}] [expr {$die_height - $margin_y - 20.0}]
 spread_pins [dict get $edges south] south [expr {$margin_x + 0.1 * $core_width}] [expr {$margin_x + 0.9 * $core_width}]
 spread_pins [dict get $edges north] north [expr {$margin_x + 0.1 * $core_width}] [expr {$margin_x + 0.9 * $core_width}]
