@@ -4,7 +4,7 @@ Runs
 Every run below was made on this machine with the committed flow. Slack is at
 the slow corner (1.08 V, 125 C) with 0.2 ns setup uncertainty and 5% derates,
 ideal clocks and wire parasitics estimated from placement, except in run 05,
-which has a built tree, and run 06, which is sign-off's own figure on the
+which has a built tree, and runs 06 and 07, which are sign-off's own figures on the
 routed and extracted layout. A dash is a figure that the run did not measure.
 
 .. list-table::
@@ -130,3 +130,15 @@ routed and extracted layout. A dash is a figure that the run did not measure.
      - 37,417
      - 669,223
      - 2085 x 1312
+   * - :doc:`07-second-routed-pass` (sign-off)
+     - 293c4ba
+     - 1
+     - GDS, whole sign-off run
+     - +0.031
+     - 0
+     - +0.016 (fast)
+     - 0
+     - 0 router, 12 deck markers
+     - 42,219
+     - 736,238
+     - 2083 x 1312
