@@ -8,19 +8,15 @@ set site_width 0.48
 set row_height 3.78
 
 # CORE SIZE
-# The core is sized from the cells and macros as synthesized and scan replaced.
+lassign $die_size die_width die_height
+lassign $core_margin margin_x margin_y
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
 set area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set core_height [expr {sqrt($area / $utilization / $aspect)}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set core_width [expr {$area / $utilization / $core_height}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-lassign $core_margin margin_x margin_y
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
 puts [format "cell and macro area %.0f um2, core %.2f x %.2f um" $area $core_width $core_height]
 
 initialize_floorplan -site $site \

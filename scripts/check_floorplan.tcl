@@ -13,7 +13,10 @@ proc judge {ok what} {
 }
 
 # TARGETS
+# Outline of the frozen netlist, 1.6:1 and inside the locked die area
 set target_utilization 0.53
+set target_aspect 1.6
+set die_area_range {2695000 2775000}
 set target_pin_sides {
     pix_clk    west  Metal3
     pix_rst_n  west  Metal3
@@ -25,7 +28,9 @@ set target_pin_sides {
 set target_chains {pix_clk 7 apb_pclk 1}
 
 # SETTINGS
-judge [expr {$utilization == $target_utilization}] "settings: utilization $utilization"
+lassign $die_size die_width die_height
+set aspect [expr {$die_width / $die_height}]
+judge [expr {abs($aspect / $target_aspect - 1) <= 0.002}] [format "settings: die %.2f x %.2f um, aspect %.4f" $die_width $die_height $aspect]
 judge [expr {[concat {*}$pin_sides] eq [concat {*}$target_pin_sides]}] \
     "settings: pin sides [join $pin_sides]"
 judge [expr {$scan_chains eq $target_chains}] "settings: scan chains $scan_chains"
@@ -58,6 +63,15 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 puts [format "INFO  placed utilization %.1f%%" [expr {100 * [utilization_of $block]}]]
+
+# OUTLINE
+set width [expr {double([$die dx]) / $dbu}]
+set height [expr {double([$die dy]) / $dbu}]
+lassign $die_area_range lowest highest
+judge [expr {abs($width - $die_width) < 1e-3 && abs($height - $die_height) < 1e-3}] \
+    [format "placed die %.2f x %.2f um as set" $width $height]
+judge [expr {abs($width / $height / $target_aspect - 1) <= 0.002}] [format "placed die aspect %.4f" [expr {$width / $height}]]
+judge [expr {$width * $height >= $lowest && $width * $height <= $highest}] [format "die area %.0f um2" [expr {$width * $height}]]
 
 # MACROS
 set macros {}

@@ -69,3 +69,9 @@ min = 0.9999
 [[goal]]
 figure = "bench_latency_cycles"
 max = 4924
+
+# OUTLINE, fixed at RTL freeze: 1.6:1 at 53% utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+min = 2695000
+max = 2775000
