@@ -30,8 +30,8 @@ set scan_enable scan_en
 set scan_chains {pix_clk 7 apb_pclk 1}
 
 # FLOORPLAN
-set utilization 0.53
-set aspect 1.6
+# Outline fixed at RTL freeze, 1.6:1, sized in the plan for 53% utilization
+set die_size {2098.56 1311.66}
 set core_margin {7.68 7.56}
 set site CoreSite
 set track_pitch_x 0.48
@@ -44,7 +44,9 @@ set macro_channel 100.0
 set macro_pair_gap 20.0
 set macro_column_gap 80.0
 set macro_halo 40.0
-set macro_row_gap 1.0
+# Rows end this far from an SRAM: NW.b1 (1.8 um of P-well between N-wells)
+# plus the cells' N-well overhang (0.39 um) on the site grid.
+set macro_row_gap 2.4
 
 # PINS
 # prefix, edge, layer
@@ -83,7 +85,10 @@ set layer_rc {
     Metal5 6.84051e-04 8.57431e-05
 }
 set signal_wire_rc {2.07259e-03 1.73072e-04}
-set clock_wire_rc {2.48603e-03 1.44812e-04}
+# Clock nets are routed on Metal4 and Metal5, whose resistance is a third
+# to a quarter of Metal2's and Metal3's, and are estimated with their mean.
+set clock_layers {Metal4 Metal5}
+set clock_wire_rc {6.57738e-04 1.25999e-04}
 set corner_capacitance {slow 1.12 fast 0.88}
 set place_density 0.62
 set setup_margin 0.05
@@ -107,6 +112,10 @@ set hold_margin 0.06
 set hold_cells sg13g2_dlygate*
 
 # ROUTING
+# Repair after global routing aims this many percent under the slew and
+# capacitance limits, since routed and extracted wires load more than the
+# global route's estimate (1.69 ns at sign-off where 0.94 ns was estimated).
+set slew_margin 30
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set congestion_iterations 40
 set diode_cell sg13g2_antennanp

@@ -67,6 +67,31 @@ if {$old_net ne $pin_net} {
     remove_unloaded $old_net
 }
 
+# PIN NET
+# The builder drives the ungated tree's roots, a millimetre east, from the pin
+# net itself. Their wire slows the root gate's clock input (0.34 ns at the
+# slow corner), so they are moved behind a buffer beside the pin.
+set ungated_loads {}
+foreach iterm [$pin_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $gate} { lappend ungated_loads $iterm }
+}
+if {[llength $ungated_loads]} {
+    set pin_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkbuf_pix_clk_ungated]
+    set ungated_net [odb::dbNet_create $block pix_clk_ungated]
+    $ungated_net setSigType CLOCK
+    foreach iterm $ungated_loads {
+        $iterm disconnect
+        $iterm connect $ungated_net
+    }
+    [$pin_buffer findITerm A] connect $pin_net
+    [$pin_buffer findITerm X] connect $ungated_net
+    lassign [$gate getLocation] gate_x gate_y
+    $pin_buffer setLocation $gate_x [expr {$gate_y + $row_pitch}]
+    $pin_buffer setPlacementStatus PLACED
+    global_connect
+}
+puts "pin net: [llength $ungated_loads] ungated roots moved behind a buffer"
+
 # ROOT GATE OUTPUT
 # The builder puts the roots of the gated trees at the middle of their sinks,
 # so the root gate, a weak cell, drives a millimetre of wire (0.8 ns at the
@@ -85,25 +110,15 @@ proc clock_fanout {net} {
                 }
             }
         } else {
+            # stored without escapes, as the timer names its pins
             dict set found [string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName] sink
         }
     }
     return $found
 }
 
-# Mean slow-corner latency in ns of the sinks inside (or outside) a fanout.
-# The timer's pin names carry no escapes, so the fanout's names are stored
-# without them.
-proc mean_latency {clock pins inside} {
-    set times {}
-    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
-        if {[dict exists $pins [get_full_name $pin]] == $inside} { lappend times [dict get $corners slow] }
-    }
-    return [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e9}]
-}
-
 # The builder also delays the whole gated tree, right at the gate, to meet
-# the ungated branch. That chain goes, and the ungated branch is shortened
+# the ungated branch. That chain goes, and the other chains are shortened
 # below instead.
 proc is_delay {inst} { string match delaybuf_*_pix_clk [$inst getName] }
 
@@ -141,33 +156,68 @@ foreach iterm [$gated_net getITerms] {
 }
 detailed_placement
 
-# UNGATED BRANCH
-# The builder balances the ungated registers against the gated tree with
-# delay chains. Once the gated tree is shorter, each chain loses as many links
-# as the difference of the mean latencies allows.
-# Each round measures again, since a link's delay depends on its wires.
-set_propagated_clock [all_clocks]
-for {set round 0} {$round < 3} {incr round} {
-    estimate_parasitics -placement
-    set gated [clock_fanout $gated_net]
-    set gated_mean [mean_latency pix_clk $gated 1]
-    set ungated_mean [mean_latency pix_clk $gated 0]
-    set trim [expr {round(($ungated_mean - $gated_mean) / $delay_buffer_delay)}]
-    set removed {}
-    if {$trim > 0} {
-        foreach inst [$block getInsts] {
-            if {![is_delay $inst] || [dict exists $gated [$inst getName]]} continue
-            set driver [[[$inst findITerm A] getNet] getFirstOutput]
-            if {$driver ne "NULL" && [is_delay [$driver getInst]]} continue
-            set chain [list $inst]
-            while {[set next [single_load [lindex $chain end]]] ne "" && [is_delay $next]} {
-                lappend chain $next
-            }
-            foreach link [lrange $chain 0 [expr {$trim - 1}]] { lappend removed [$link getName] }
-        }
+# DELAY CHAINS
+# The builder balances each branch with a chain of delay buffers against its
+# own estimate of the latest branch, before the root gate and the pin buffer
+# were moved, and it balances the SRAM clock pins as macros on their own. Each
+# chain now loses as many links as its latest sink, SRAM pins included, is
+# later than the latest sink that no chain delays. A chain inside another
+# chain's fanout waits for a later round, and each round measures again,
+# since a link's delay depends on its wires.
+proc chain_from {head} {
+    set chain [list $head]
+    while {[set next [single_load [lindex $chain end]]] ne "" && [is_delay $next]} {
+        lappend chain $next
     }
-    puts [format "mean latency gated %.3f ns, ungated %.3f ns, %d delay buffers removed" \
-        $gated_mean $ungated_mean [llength $removed]]
+    return $chain
+}
+
+set_propagated_clock [all_clocks]
+for {set round 0} {$round < 5} {incr round} {
+    estimate_parasitics -placement
+    set latencies [dict get [::clock_arrival::latencies] pix_clk]
+
+    set chains {}
+    set delayed {}
+    foreach inst [$block getInsts] {
+        if {![is_delay $inst]} continue
+        set driver [[[$inst findITerm A] getNet] getFirstOutput]
+        if {$driver ne "NULL" && [is_delay [$driver getInst]]} continue
+        set chain [chain_from $inst]
+        set fanout [clock_fanout [[[lindex $chain end] findITerm X] getNet]]
+        lappend chains [list $chain $fanout]
+        set delayed [dict merge $delayed $fanout]
+    }
+
+    set natural {}
+    set times {}
+    dict for {pin corners} $latencies {
+        set name [get_full_name $pin]
+        dict set times $name [dict get $corners slow]
+        if {![dict exists $delayed $name]} { lappend natural [dict get $corners slow] }
+    }
+    if {![llength $natural]} { fail "every pix_clk sink is behind a delay chain" }
+    set ceiling [expr {[tcl::mathfunc::max {*}$natural] * 1e9}]
+
+    set removed {}
+    foreach entry $chains {
+        lassign $entry chain fanout
+        set inner 0
+        foreach other $chains {
+            if {[dict exists [lindex $other 1] [[lindex $chain 0] getName]]} { set inner 1; break }
+        }
+        if {$inner} continue
+        set below {}
+        dict for {name kind} $fanout {
+            if {$kind eq "sink" && [dict exists $times $name]} { lappend below [dict get $times $name] }
+        }
+        if {![llength $below]} continue
+        set latest [expr {[tcl::mathfunc::max {*}$below] * 1e9}]
+        set trim [expr {min([llength $chain], round(($latest - $ceiling) / $delay_buffer_delay))}]
+        foreach link [lrange $chain 0 [expr {$trim - 1}]] { lappend removed [$link getName] }
+    }
+    puts [format "round %d: %d chains, %d sinks outside them up to %.3f ns, %d delay buffers removed" \
+        $round [llength $chains] [llength $natural] $ceiling [llength $removed]]
     if {![llength $removed]} break
     remove_buffers {*}$removed
     detailed_placement
@@ -273,6 +323,18 @@ foreach corner {slow fast} {
         [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] min]]]
 }
 puts $file [format "hold cells added: %d, %.0f um2" $hold_count $hold_area]
+set gated [clock_fanout [[$gate findITerm GCLK] getNet]]
+set branches {}
+dict for {pin corners} [dict get [::clock_arrival::latencies] pix_clk] {
+    set name [get_full_name $pin]
+    set branch [expr {[string match */A_CLK $name] ? "SRAM clock pins" :
+        [dict exists $gated $name] ? "gated registers" : "ungated registers"}]
+    dict lappend branches $branch [expr {[dict get $corners slow] * 1e9}]
+}
+dict for {branch times} $branches {
+    puts $file [format "pix_clk %-17s %4d sinks, %.3f min %.3f mean %.3f max ns" $branch [llength $times] \
+        [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::max {*}$times]]
+}
 close $file
 puts [exec cat $report]
 report_clock_latency -clocks {pix_clk apb_clk} -scenes slow -digits 3 > $stage_dir/latency.rpt

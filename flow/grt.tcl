@@ -15,7 +15,7 @@ set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 set_wire_parasitics
-set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
 
 # SRAM ANTENNAS
 # The SRAM's abstract carries no antenna values, so check_antennas never sees
@@ -87,7 +87,7 @@ report_slack $file "global route"
 # REPAIR ON ROUTED PARASITICS
 # Routed wires add hold delay to some paths and take it from others, so
 # setup and hold are repaired once more before detailed routing.
-repair_design -max_utilization $max_utilization
+repair_design -max_utilization $max_utilization -slew_margin $slew_margin -cap_margin $slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_design.rpt
@@ -96,6 +96,9 @@ unset_dont_use $hold_cells
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 set_dont_use $dont_use
+
+# Hold buffers are weak drivers on nets that were repaired without them.
+repair_design -max_utilization $max_utilization -slew_margin $slew_margin -cap_margin $slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt

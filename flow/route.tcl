@@ -15,7 +15,7 @@ set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 set_wire_parasitics
-set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
 
 # DETAILED ROUTE
 detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
