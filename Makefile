@@ -13,7 +13,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 export BUILD_DIR := $(BUILD)
 export THREADS
 
-.PHONY: all signoff synth scan floorplan pdn place cts grt route final picture check-floorplan check-floorplan-bad early cases-check bench function ci clean FORCE
+.PHONY: all signoff synth scan floorplan pdn place cts grt route postroute final picture check-floorplan check-floorplan-bad early cases-check bench function ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: final picture
@@ -26,6 +26,7 @@ place: $(BUILD)/place/pds_place.odb
 cts: $(BUILD)/cts/pds_cts.odb
 grt: $(BUILD)/grt/pds_grt.odb
 route: $(BUILD)/route/pds_route.odb
+postroute: $(BUILD)/postroute/pds_postroute.odb
 final: $(BUILD)/final/pds_final.gds
 picture: $(BUILD)/place/pds_place.png
 
@@ -110,8 +111,18 @@ $(BUILD)/route/inputs.sha: flow/route.tcl $(COMMON) $(FLOW_SDC) $(BUILD)/grt/pds
 $(BUILD)/route/pds_route.odb: $(BUILD)/route/inputs.sha
 	$(call openroad_stage,route)
 
+# REPAIR ON EXTRACTED PARASITICS
+$(BUILD)/postroute/inputs.sha: flow/extract.tcl flow/postroute.tcl $(COMMON) $(FLOW_SDC) $(BUILD)/route/pds_route.odb FORCE
+	$(call stamp,THREADS=$(THREADS))
+
+$(BUILD)/postroute/pds_postroute.odb: $(BUILD)/postroute/inputs.sha
+	@mkdir -p $(BUILD)/postroute
+	STAGE_DIR=$(BUILD)/postroute $(OPENROAD) flow/extract.tcl > $(BUILD)/postroute/extract.log 2>&1 \
+		|| { tail -20 $(BUILD)/postroute/extract.log; exit 1; }
+	$(call openroad_stage,postroute)
+
 # FILL AND GDS
-$(BUILD)/final/inputs.sha: flow/final.tcl $(COMMON) $(FLOW_SDC) $(BUILD)/route/pds_route.odb FORCE
+$(BUILD)/final/inputs.sha: flow/final.tcl $(COMMON) $(FLOW_SDC) $(BUILD)/postroute/pds_postroute.odb FORCE
 	$(call stamp,THREADS=$(THREADS))
 
 $(BUILD)/final/pds_final.odb: $(BUILD)/final/inputs.sha

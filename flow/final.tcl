@@ -1,5 +1,5 @@
 source flow/common.tcl
-read_db $build/route/pds_route.odb
+read_db $build/postroute/pds_postroute.odb
 
 set block [ord::get_db_block]
 
