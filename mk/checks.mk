@@ -94,3 +94,33 @@ own-layout-checks:
 	done; \
 	cat $(CHECK_LOGS)/summary.txt; \
 	exit $$failed
+
+# ANALYSIS
+# Reports for closure work. They judge nothing, and each fails only when it
+# cannot read its inputs.
+ANALYSIS_DIR ?= $(BUILD)/analysis
+SIGNOFF_DIR ?= build/signoff/pds
+SLEW_REPORT ?= $(SIGNOFF_DIR)/timing/func/slow_1p08V_125C/max_slew.rpt
+SLEW_SPEF ?= $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
+PLACE_ODB ?= $(BUILD)/place/pds_place.odb
+FINAL_DEF ?= $(BUILD)/final/pds_final.def
+PYTHON_EXE ?= /opt/eda/bin/python3
+
+.PHONY: slew-kinds cell-breakdown clock-picture
+
+slew-kinds:
+	@mkdir -p $(ANALYSIS_DIR)
+	@ODB=$(FINAL_ODB) SLEW_REPORT=$(SLEW_REPORT) SPEF=$(SLEW_SPEF) OUTPUT=$(ANALYSIS_DIR)/slew_kinds.rst \
+		$(CHECK_OPENROAD) scripts/slew_kinds.tcl > $(ANALYSIS_DIR)/slew_kinds.log 2>&1; status=$$?; \
+		grep -Ev '^\[(INFO|WARNING) ' $(ANALYSIS_DIR)/slew_kinds.log; exit $$status
+
+cell-breakdown:
+	@mkdir -p $(ANALYSIS_DIR)
+	@FINAL_ODB=$(FINAL_ODB) PLACE_ODB=$(PLACE_ODB) $(CHECK_OPENROAD) scripts/cell_breakdown.tcl \
+		> $(ANALYSIS_DIR)/cell_breakdown.log 2>&1; status=$$?; \
+		grep -Ev '^\[(INFO|WARNING) ' $(ANALYSIS_DIR)/cell_breakdown.log | tee $(ANALYSIS_DIR)/cell_breakdown.rst; \
+		exit $$status
+
+clock-picture:
+	@mkdir -p $(ANALYSIS_DIR)
+	$(PYTHON_EXE) flow/clock_picture.py $(FINAL_DEF) $(ANALYSIS_DIR)/clock_picture.png

@@ -174,6 +174,151 @@ foreach name $info_clocks {
         $name [llength $other] $other_low $other_mean $other_high $other_skew]
 }
 
+# BRANCHES
+# The figures below are for information and take no part in the verdict.
+# A tree is followed through buffers, inverters and clock gates, and every
+# other load ends it. Pin names are kept without escapes to match the timer.
+set tree_cells {^sg13g2_(buf|inv|slgcp|lgcp)}
+set block [ord::get_db_block]
+
+proc plain {name} { string map {\\ ""} $name }
+
+proc tree_below {net} {
+    set nets {}
+    set loads {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $nets [$net getName]]} continue
+        dict set nets [$net getName] $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp $::tree_cells [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+                }
+            } else {
+                dict set loads "[plain [$inst getName]]/[[$iterm getMTerm] getName]" $iterm
+            }
+        }
+    }
+    return [list $nets $loads]
+}
+
+proc pin_arrival {clock name} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} { fail "no pin $name" }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} { fail "no arrival at $name" }
+    expr {$arrival - [sta::time_sta_ui [lindex [sta::Clock_waveform [get_clocks $clock]] 0]]}
+}
+
+proc branch_line {label times} {
+    if {[llength $times] == 0} {
+        puts [format "branch %-22s count 0" $label]
+        return
+    }
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    puts [format "branch %-22s count %5d min %.3f mean %.3f max %.3f ns" $label [llength $times] \
+        $low [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $high]
+}
+
+# Cells from the clock port down to a sink, the sink's own cell left out
+proc path_cells {name} {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set cells {}
+    while {1} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        lappend cells [$inst getName]
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL"} { set iterm [$inst findITerm A] }
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { fail "cannot follow the clock path of $name at [$inst getName]" }
+        if {[llength $cells] > 200} { fail "clock path of $name does not end" }
+    }
+    return $cells
+}
+
+set gate [$block findInst $pix_root_gate]
+if {$gate eq "NULL"} { fail "no root gate $pix_root_gate" }
+set gated_net [[$gate findITerm GCLK] getNet]
+if {$gated_net eq "NULL"} { fail "$pix_root_gate has no output net" }
+lassign [tree_below $gated_net] gated_nets gated_loads
+
+set roots {}
+foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend roots [pin_arrival $clock "[plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+    }
+}
+set gate_name [plain $pix_root_gate]
+set gated_flops {}
+set ungated_flops {}
+set sram_clocks {}
+set gated_srams 0
+foreach sink $arrivals {
+    lassign $sink name time pin
+    set behind [dict exists $gated_loads $name]
+    if {$pin eq "A_CLK"} {
+        lappend sram_clocks $time
+        incr gated_srams $behind
+    } elseif {$behind} {
+        lappend gated_flops $time
+    } else {
+        lappend ungated_flops $time
+    }
+}
+branch_line "root gate CLK" [list [pin_arrival $clock $gate_name/CLK]]
+branch_line "root gate GCLK" [list [pin_arrival $clock $gate_name/GCLK]]
+branch_line "gated roots" $roots
+branch_line "SRAM A_CLK" $sram_clocks
+branch_line "gated flip-flops" $gated_flops
+branch_line "ungated flip-flops" $ungated_flops
+puts "branch SRAM A_CLK pins behind the root gate: $gated_srams of [llength $sram_clocks]"
+
+foreach {label sink} [list latest [lindex $arrivals end] earliest [lindex $arrivals 0]] {
+    set cells [path_cells [lindex $sink 0]]
+    set delays [llength [lsearch -all -glob $cells delaybuf_*]]
+    puts [format "delay buffers on the %s sink's path: %d of %d cells (%s)" $label $delays [llength $cells] [lindex $sink 0]]
+}
+
+# CLOCK TRANSITION
+# Every pin of every net from the clock ports down to the sinks counts.
+if {![info exists eco_transition]} { fail "no eco_transition in flow/config.tcl" }
+set worst_slew 0.0
+set worst_pin ""
+set worst_net ""
+set clock_nets 0
+set slow_nets 0
+foreach found [get_clocks [concat $clock $info_clocks]] {
+    foreach port [get_property $found sources] {
+        set net [[$block findBTerm [get_full_name $port]] getNet]
+        lassign [tree_below $net] nets loads
+        dict for {name net} $nets {
+            incr clock_nets
+            set net_worst 0.0
+            foreach iterm [$net getITerms] {
+                set pin_name "[plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+                set slew [get_property [get_pins $pin_name] slew_max]
+                if {![string is double -strict $slew]} { fail "no slew at $pin_name" }
+                set net_worst [expr {max($net_worst, $slew)}]
+                if {$slew > $worst_slew} {
+                    set worst_slew $slew
+                    set worst_pin $pin_name
+                    set worst_net [plain $name]
+                }
+            }
+            if {$net_worst > $eco_transition} { incr slow_nets }
+        }
+    }
+}
+if {$clock_nets == 0} { fail "no clock nets found from the clock ports" }
+puts [format "clock transition: worst %.3f ns at %s on %s, %d of %d clock nets of %s over %.1f ns" \
+    $worst_slew $worst_pin $worst_net $slow_nets $clock_nets [join [concat $clock $info_clocks] " and "] $eco_transition]
+
 # VERDICT
 set figure [format "%s insertion %.3f ns, skew %.3f ns" $clock $high $skew]
 set misses {}
