@@ -174,7 +174,8 @@ POWER_DIR := $(BUILD)/checks/power
 
 signoff: final
 	@mkdir -p $(BUILD)/checks; status=0; \
-	signoff run signoff/pds.toml > $(BUILD)/checks/signoff.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory handoff-base || status=1; \
+	signoff run signoff/pds.toml --record > $(BUILD)/checks/signoff.log 2>&1 || status=1; \
 	tail -1 $(BUILD)/checks/signoff.log; \
 	for target in own-layout-checks own-sim-checks own-power-checks; do \
 		$(MAKE) --no-print-directory $$target || status=1; \

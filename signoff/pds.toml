@@ -9,6 +9,11 @@ gds = "build/pds/final/pds_final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
+# HAND-OFF PIN ORDER, rebuilt by make handoff-base
+[[rebuilt]]
+committed = "doc/pin_order.csv"
+built = "build/pds/handoff/base/pds_top_pin_order.csv"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pds_func.sdc"]

@@ -1,0 +1,52 @@
+source flow/config.tcl
+
+proc fail {message} {
+    puts "ERROR: $message"
+    exit 1
+}
+
+# CORNERS
+# corner, cell library, SRAM library. The SRAM has no -40 C view, so the fast
+# corner takes its -55 C one, as the flow does.
+set handoff_corners {
+    slow_1p08V_125C sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C
+    typ_1p20V_25C   sg13g2_stdcell_typ_1p20V_25C   typ_1p20V_25C
+    fast_1p32V_m40C sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C
+}
+
+proc read_corner {corner} {
+    foreach {name cells macro} $::handoff_corners {
+        if {$name ne $corner} continue
+        foreach file [list $::kit/sg13g2_stdcell/lib/$cells.lib $::kit/sg13g2_sram/lib/${::macro_master}_$macro.lib] {
+            if {![file readable $file]} { fail "cannot read $file" }
+            read_liberty -corner $corner $file
+        }
+        return
+    }
+    fail "unknown corner $corner"
+}
+
+proc require {args} {
+    foreach file $args {
+        if {![file readable $file] || [file size $file] == 0} { fail "cannot read $file" }
+    }
+}
+
+# Every driver must carry extracted parasitics except the unread input ports,
+# which drive no wire.
+proc check_annotation {corner} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set text [sta::redirect_string_end]
+    if {![regexp {Found (\d+) unannotated drivers} $text -> bare]
+        || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+        fail "cannot read the parasitic annotation at $corner"
+    }
+    puts "$corner: $bare unannotated and $partial partly annotated drivers"
+    if {$partial} { fail "$partial nets partly annotated at $corner" }
+    foreach line [split $text \n] {
+        if {[regexp {^ (\S+)$} $line -> name] && [llength [get_ports -quiet $name]] == 0} {
+            fail "driver $name has no parasitics at $corner"
+        }
+    }
+}

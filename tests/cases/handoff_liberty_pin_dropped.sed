@@ -1,0 +1,1 @@
+/^    pin("pix_out_valid") {$/,/^    }$/d
