@@ -13,7 +13,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 export BUILD_DIR := $(BUILD)
 export THREADS
 
-.PHONY: all signoff synth scan floorplan pdn place cts grt route postroute final picture check-floorplan check-floorplan-bad early cases-check bench function ci clean FORCE
+.PHONY: all signoff synth scan floorplan pdn place cts grt route postroute clockslew final picture check-floorplan check-floorplan-bad early cases-check bench function ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: final picture
@@ -27,6 +27,7 @@ cts: $(BUILD)/cts/pds_cts.odb
 grt: $(BUILD)/grt/pds_grt.odb
 route: $(BUILD)/route/pds_route.odb
 postroute: $(BUILD)/postroute/pds_postroute.odb
+clockslew: $(BUILD)/clockslew/pds_clockslew.odb
 final: $(BUILD)/final/pds_final.gds
 picture: $(BUILD)/place/pds_place.png
 
@@ -117,12 +118,22 @@ $(BUILD)/postroute/inputs.sha: flow/extract.tcl flow/postroute.tcl $(COMMON) $(F
 
 $(BUILD)/postroute/pds_postroute.odb: $(BUILD)/postroute/inputs.sha
 	@mkdir -p $(BUILD)/postroute
-	STAGE_DIR=$(BUILD)/postroute $(OPENROAD) flow/extract.tcl > $(BUILD)/postroute/extract.log 2>&1 \
+	SOURCE_STAGE=route STAGE_DIR=$(BUILD)/postroute $(OPENROAD) flow/extract.tcl > $(BUILD)/postroute/extract.log 2>&1 \
 		|| { tail -20 $(BUILD)/postroute/extract.log; exit 1; }
 	$(call openroad_stage,postroute)
 
+# CLOCK SLEW ON EXTRACTED PARASITICS
+$(BUILD)/clockslew/inputs.sha: flow/extract.tcl flow/clockslew.tcl $(COMMON) $(FLOW_SDC) $(BUILD)/postroute/pds_postroute.odb FORCE
+	$(call stamp,THREADS=$(THREADS))
+
+$(BUILD)/clockslew/pds_clockslew.odb: $(BUILD)/clockslew/inputs.sha
+	@mkdir -p $(BUILD)/clockslew
+	SOURCE_STAGE=postroute STAGE_DIR=$(BUILD)/clockslew $(OPENROAD) flow/extract.tcl > $(BUILD)/clockslew/extract.log 2>&1 \
+		|| { tail -20 $(BUILD)/clockslew/extract.log; exit 1; }
+	$(call openroad_stage,clockslew)
+
 # FILL AND GDS
-$(BUILD)/final/inputs.sha: flow/final.tcl $(COMMON) $(FLOW_SDC) $(BUILD)/postroute/pds_postroute.odb FORCE
+$(BUILD)/final/inputs.sha: flow/final.tcl $(COMMON) $(FLOW_SDC) $(BUILD)/clockslew/pds_clockslew.odb FORCE
 	$(call stamp,THREADS=$(THREADS))
 
 $(BUILD)/final/pds_final.odb: $(BUILD)/final/inputs.sha
@@ -177,7 +188,7 @@ signoff: final
 	$(MAKE) --no-print-directory handoff-base || status=1; \
 	signoff run signoff/pds.toml --record > $(BUILD)/checks/signoff.log 2>&1 || status=1; \
 	tail -1 $(BUILD)/checks/signoff.log; \
-	for target in own-layout-checks own-sim-checks own-power-checks; do \
+	for target in own-layout-checks own-sim-checks own-power-checks signoff-eco; do \
 		$(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status

@@ -1,5 +1,5 @@
 source flow/common.tcl
-read_db $build/postroute/pds_postroute.odb
+read_db $build/clockslew/pds_clockslew.odb
 
 set block [ord::get_db_block]
 

@@ -1,0 +1,100 @@
+source flow/common.tcl
+read_db $build/postroute/pds_postroute.odb
+
+set block [ord::get_db_block]
+
+# CORNERS
+define_corners slow fast
+read_liberty -corner slow $cell_lib_slow
+read_liberty -corner slow $macro_lib_slow
+read_liberty -corner fast $cell_lib_fast
+read_liberty -corner fast $macro_lib_fast
+read_spef -corner slow $stage_dir/pds_postroute_max.spef
+read_spef -corner fast $stage_dir/pds_postroute_min.spef
+
+# SETUP
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
+
+# CLOCK SLEW
+# Sign-off holds clock pins to 150 ps at the typical corner. A tree buffer
+# that gives any of its sinks more than 0.2 ns at the slow corner (about
+# 130 ps typical) drives a long wire, and is swapped for the strongest clock
+# buffer of the tree.
+set clock_sink_slew 0.20  ;# ns
+set strong [[ord::get_db] findMaster $clock_root_buffer]
+set resized {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_buf_* $master] || $master eq [$strong getName]} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [sta::find_pin [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst <= $clock_sink_slew} continue
+    puts [format "%s: %.3f ns at the slow corner, %s becomes %s" [$net getName] $worst [$inst getName] [$strong getName]]
+    lappend resized $inst
+}
+
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+foreach inst $resized { $inst swapMaster $strong }
+
+# LEGALIZATION
+set skip {}
+foreach inst $resized { dict set skip $inst 1 }
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $skip $inst] || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# REROUTED NETS
+set rerouted {}
+foreach inst $resized {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set rerouted $net 1 }
+    }
+}
+foreach net [dict keys $rerouted] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
+detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+
+# ANTENNAS
+for {set round 0} {$round < $antenna_iterations} {incr round} {
+    if {![check_antennas -report_file $stage_dir/antenna_$round.rpt]} break
+    repair_antennas $diode_cell -iterations 1
+    detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+}
+set antenna_nets [check_antennas -report_file $stage_dir/antenna.rpt]
+set violations 0
+if {[file exists $stage_dir/drc.rpt]} {
+    set violations [regexp -all -line {^violation type} [exec cat $stage_dir/drc.rpt]]
+}
+set report [open $stage_dir/clockslew.rpt w]
+puts $report "clock buffers swapped for [$strong getName]: [llength $resized]"
+puts $report "rerouted nets: [dict size $rerouted]"
+puts $report "detailed route violations: $violations"
+puts $report "nets breaking an antenna rule: $antenna_nets"
+close $report
+puts [exec cat $stage_dir/clockslew.rpt]
+
+close_stage clockslew
