@@ -1,0 +1,99 @@
+include = ["signoff/pds.limits.toml", "build/pds/eco/pds_eco_legalized.toml"]
+design = "design.json"
+
+[files]
+synth = "build/pds/synth/pds_synth.v"
+odb = "build/pds/eco/pds_eco.odb"
+gds = "build/pds/eco/pds_eco.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# HAND-OFF PIN ORDER, rebuilt by make handoff-eco
+[[rebuilt]]
+committed = "doc/pin_order.csv"
+built = "build/pds/handoff/eco/pds_top_pin_order.csv"
+
+# EXTENDED-LIFE GRADE
+# Each mode's SDC is the base's with 60 ps of hold uncertainty and a 0.8 ns
+# transition limit, so slack and electrical are judged at those values.
+[[mode]]
+name = "func"
+sdc = ["constraints/pds_eco_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pds_eco_shift.sdc"]
+
+# SECOND STEPPING
+# The ECO changes cells of the routed base and nothing else. Only new and
+# resized cells move. The stage lists every resized cell that its detailed
+# placer moved, with the reason, in the included file.
+[frozen]
+start = "build/pds/final/pds_final.odb"
+keep = ["clock_tree", "logic", "pins", "pin_order", "outline", "placement"]
+
+# The cap is 3% of the base's 41,276 instances without fill (runs record 09):
+# 41,276 x 0.03 = 1,238.3, rounded down to 1,238.
+[[goal]]
+figure = "eco_cells_changed"
+value = "cells_added + cells_resized"
+max = 1238
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and chains are added by the flow after synthesis; scan_out is tied low in the RTL"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word aligned; the byte offset bits are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the widest register, a weight word, holds 24 bits"
+
+[[allow]]
+what = "unread_input"
+names = ["pix_in_data[15]"]
+reason = "reserved bit of the pixel word"
+
+[power]
+workload = "test=workload"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["pix_rst_n", "apb_presetn"]
+modes = ["func"]
+reason = "asserted asynchronously, released through a two-stage synchronizer of each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["pix_rst_n", "apb_presetn"]
+modes = ["shift"]
+reason = "in scan_mode each reset synchronizer's output follows its pin, which is held inactive while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request_q", "u_regs.acknowledge_q", "u_regs.status_request_q", "u_regs.status_acknowledge_q"]
+reason = "four-phase handshakes of the configuration update and the status transfer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.width_stage", "u_regs.enable_stage", "u_regs.noise_a_stage", "u_regs.noise_b_stage", "u_regs.noise_c_stage", "u_regs.weight_stage", "u_regs.bias_stage"]
+reason = "staging data are loaded into the active copy only while the synchronized request is held, and cannot be written while it is pending"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.status_hold"]
+reason = "the status holding register is copied only while the synchronized status request is held, and does not change until it is acknowledged"
