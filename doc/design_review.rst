@@ -60,7 +60,9 @@ review of the plan added S1 and S2.
        output budget if it is counted from the clock pin.
      - Port budgets count from the mean clock arrival, and port registers sit
        within 300 ps of it.
-     - sign-off timing (port budgets and port skew) on the routed database
+     - sign-off timing (port budgets and port skew of pix_clk) and the own
+       clock tree check (insertion within 3.0 ns) on the routed database of
+       runs record 10
    * - R6
      - high
      - With a toggle handshake, a reset of one side leaves a false or lost
@@ -84,7 +86,9 @@ review of the plan added S1 and S2.
        the root gates' enables stop the chains' clocks.
      - In scan_mode each reset synchronizer output follows its pin, and both
        root gates take scan_en as test enable.
-     - scan shift simulation through every chain on the final netlist
+     - scan shift simulation through every chain on the final netlists of
+       both revisions (``make scan-shift``, ``make eco-scan-shift``, runs
+       record 10)
    * - R9
      - medium
      - Gating all of apb_clk with apb_psel stops the acknowledge synchronizer
@@ -92,6 +96,7 @@ review of the plan added S1 and S2.
      - Only the register storage is gated by apb_psel.
      - ``test=apb`` (update acknowledged while the bus is idle, then a write
        in the next access); four-state reset simulation
+       (``make reset-fourstate``, runs record 10)
    * - S1
      - high
      - Staging data have no reset, so after power-up an update that only

@@ -11,15 +11,16 @@ Targets
 
 The grade tightens two constraints and leaves every other one alone.
 
-=============================== ========= ===========
-constraint                      base      ECO
-=============================== ========= ===========
-hold uncertainty                40 ps     60 ps
-core net transition limit       1.2 ns    0.8 ns
-setup                           met       met
-idle power                      at most 15% of the workload's
-hold buffer area                under 8% of the standard-cell area
-=============================== ========= ===========
+=============================== ======================= =======================
+constraint                      base                    ECO
+=============================== ======================= =======================
+hold uncertainty                40 ps                   60 ps
+core net transition limit       1.2 ns                  0.8 ns
+setup                           met                     met
+idle power                      at most 15% of the      at most 15% of the
+                                workload's              workload's
+hold buffer area                under 8% of cell area   under 8% of cell area
+=============================== ======================= =======================
 
 At most 3% of the base's instances may be added or resized. The base of
 runs record 09 has 41,276 instances without fill (cells, SRAMs and

@@ -3,11 +3,9 @@ Anjouan-PDS integration notes
 
 The block ``pds_top`` is hardened flat on IHP SG13G2 with its twelve
 RM_IHPSG13_1P_256x48_c2_bm_bist SRAMs inside, and is handed to chip
-integration as a set of views. These notes give what the chip needs and
-cannot read from the views: where the pins are and why, how the supply is
-joined, how the port budgets are counted, the resets, scan and SRAM test
-pins, and what differs between the two revisions. The ports and their
-behaviour are given in the interface specification.
+integration as a set of views, in two revisions. The ports and their
+behaviour are given in the interface specification. The chip also needs
+the facts below, which the views do not carry.
 
 Hand-off views
 --------------
@@ -96,8 +94,8 @@ that a block output drives and beside each chip driver of a block input.
 Outline and pins
 ----------------
 
-The block is a rectangle of width 1.6 times its height. In run 07 it was
-2,083.20 x 1,311.66 um. The abstract gives the outline of each revision. The
+The block is a rectangle of width 1.6 times its height, 2,098.56 x
+1,311.66 um in both revisions, as fixed at RTL freeze. The
 SRAMs sit in two columns in the north-west, and the datapath runs west to
 east, so the pixel stream enters on the west edge and leaves on the east
 one. The APB and scan ports are on the south edge.
@@ -146,8 +144,7 @@ east to west and the west edge from north to south. Supply straps are
 numbered from west to east. ``make pin-order-base`` and
 ``make pin-order-eco`` write the order of each revision again and fail on
 any pin that differs from the committed file, so the two revisions are held
-to one pin order. The base layout is being rebuilt with a wider die, which
-moves the east pins, and the committed file will be written again from it.
+to one pin order.
 
 Supply
 ------
@@ -166,8 +163,9 @@ Every strap should be joined, because the block's own drop was judged with
 all of them held at the supply.
 
 The block takes 3% of the chip's static drop budget on each rail, the limit
-of its sign-off. Run 07 measured 0.11% (1.35 mV) with every TopMetal1 strap
-as an ideal source, on a workload of 62.75 mW at the typical corner. The
+of its sign-off. The base revision's sign-off run (runs record 10) measured
+0.19% (2.22 mV) with every TopMetal1 strap as an ideal source, on a workload
+of 59.32 mW at the typical corner. The
 chip's own drop up to the straps comes on top of the block's.
 
 Clocks and port budgets
@@ -191,8 +189,7 @@ Clock insertion
 The insertion delay of each clock, its spread over the sinks and the SRAM
 clock pins' share are given by corner in the timing summary of each revision
 (the "Clock insertion" table of ``runs/timing-base.rst`` and
-``runs/timing-eco.rst``). The clock tree is being rebuilt, so we give no
-figure here. The chip's clock tree must deliver pix_clk to the block's pin
+``runs/timing-eco.rst``). The chip's clock tree must deliver pix_clk to the block's pin
 ahead of the chip's own registers by the block's mean insertion, so that the
 clock reaches the block's registers and the chip's registers that exchange
 data with them together. The Liberty models carry the insertion of each
@@ -207,8 +204,8 @@ arrives on average at the block's registers, that the chip may take to bring
 the data to the pin. An output budget is the time before the next such edge
 that the chip needs from the pin. The plan places the port registers within
 300 ps of that mean. Sign-off holds them to 0.5 ns on pix_clk and 0.6 ns on
-apb_clk at every corner, and read 0.203 ns on pix_clk at the slow corner in
-run 07.
+apb_clk at every corner, and read 0.161 ns on pix_clk at the slow corner in
+the base revision's sign-off run (runs record 10).
 
 =============================== ========= ============== ============== ============== ============
 ports                           clock     input, max     output, max    min, both      block keeps
@@ -259,7 +256,7 @@ eight chains, each in one clock domain, so no chain needs a lockup latch.
 No chain ends on the first stage of a synchronizer.
 
 ======= ========== ============= ============== ===========================
-chain   clock      scan input    scan output    flip-flops (run 07)
+chain   clock      scan input    scan output    flip-flops
 ======= ========== ============= ============== ===========================
 0 to 6  pix_clk    scan_in[n]    scan_out[n]    723 each
 7       apb_pclk   scan_in[7]    scan_out[7]    469
@@ -302,7 +299,7 @@ item                           base          ECO
 hold uncertainty               40 ps         60 ps
 maximum transition             1.2 ns        0.8 ns
 instances added or resized                   at most 3% of the base revision's
-                                             (1,266 of 42,231 in run 07)
+                                             (1,238 of 41,276 in run 09)
 ============================== ============= ===================================
 
 The slack, transition and insertion of each revision are in its timing

@@ -221,6 +221,22 @@ ungated apb_clk. Both root gates and every inferred gate take scan_en as test
 enable. In scan_mode each reset synchronizer's output follows its reset pin,
 so that shift never resets a chain.
 
+The pixel clock tree is built by the flow's tree builder from the root gate,
+which stands at the core's west edge beside the pix_clk pin, and then
+reshaped in three steps:
+
+- The ungated tree's roots are driven by a buffer beside the pin, so that the
+  pin net carries only the root gate and that buffer.
+- The builder's first buffers of the gated trees are moved beside the root
+  gate, and repeaters carry the clock to the middle of the sinks.
+- The builder balances branches, the SRAM clock pins among them, with chains
+  of delay buffers against its own estimate. Each chain is then shortened,
+  in measured rounds, until its latest sink is no later than the latest sink
+  that no chain delays.
+
+Clock nets are routed on Metal4 and Metal5, whose resistance is a quarter of
+Metal2's. The tree's figures by branch are in the runs records.
+
 Configuration crosses from apb_clk to pix_clk as a qualified crossing with a
 four-phase level handshake. The whole active copy loads in one pix_clk cycle
 in which the synchronized request is high and no frame is active, which
@@ -235,12 +251,24 @@ valid bit does.
 Floorplan
 ---------
 
-The die is a rectangle of width 1.6 times height, sized by the floorplan
-script from the synthesized area after scan replacement at 53% utilization
-(cells and macros over the core). The plan first estimated 0.85 mm2 of SRAM
-and 0.60 mm2 of cells in a core of 2.74 mm2, about 2,120 x 1,325 um. At
-HIDDEN = 1 the script gives 2,085 x 1,312 um, with 0.85 mm2 of SRAM and
-0.61 mm2 of placed cells (placement baseline in the runs table).
+The outline was fixed at RTL freeze and is set in the flow as numbers. It
+comes from the frozen netlist after scan replacement, whose cells take
+570,716 um2 and whose SRAMs take 850,199 um2, together 1,420,915 um2:
+
+- At 53% utilization that needs a core of 2,681,000 um2. A core of 1.6:1
+  would be 1,294 um high, which rounds up to 343 rows of 3.78 um (1,296.54 um).
+- With margins of 7.56 um to the die, the die is 1,311.66 um high. A die of
+  1.6:1 is then 2,098.66 um wide, and the core width of 2,083.30 um rounds
+  down to 4,340 sites of 0.48 um (2,083.20 um), which gives a die of
+  2,098.56 x 1,311.66 um (1.5999:1, 2,752,597 um2).
+- Utilization at the floorplan is then 52.6% of the core. This is the figure
+  that the target of 53% is measured on, and the floorplan check in CI and the
+  own utilization check hold it to within a point. The tree, repair, hold
+  cells and antenna diodes added later raise the placed figure, which the
+  checks give for information with the core area left free for the ECO.
+
+The plan first estimated 0.85 mm2 of SRAM and 0.60 mm2 of cells in a core of
+2.74 mm2, about 2,120 x 1,325 um.
 
 - The SRAMs form two columns of six in the north-west, unrotated (R0 and MX),
   so that their Metal2 pins face three horizontal pin channels of 100 um.
@@ -279,6 +307,23 @@ with 33,924 placed cells (42,877 at 2 and 53,919 at 3). The statement of work
 accepts one to three channels with the throughput unchanged, so the RTL, the
 cases and the bench use HIDDEN = 1. About 1,500 tie cells hold the reset pins
 of registers without a reset, shared by up to eight pins each.
+
+The 31,000 cells of the statement of work were an estimate made before
+synthesis. HIDDEN = 1 is the smallest setting, and no logic is added or
+removed to reach a size, so the planned size is corrected to what the frozen
+RTL gives:
+
+============================== ================ ==========================
+stage                          cells            run
+============================== ================ ==========================
+synthesis                      29,075           sign-off size check, runs 07
+placed, before the clock tree  33,924           runs 04
+final, routed                  42,219           runs 07
+============================== ================ ==========================
+
+The cells added after placement are counted by kind in each whole run's
+record. The locked limits plan 62,000 cells, a ceiling on the synthesized
+count that allows for the spread between synthesis settings.
 
 Budgets
 -------

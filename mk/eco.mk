@@ -63,7 +63,7 @@ eco-scan-order-bad: $(ECO_SCAN_ORDER_CASE)
 		cat $(ECO_CHECKS_DIR)/scan_order_bad.log; echo "eco_scan_order passed a reordered chain"; exit 1; fi
 	@grep -E '^(case|fault|FAIL)' $(ECO_CHECKS_DIR)/scan_order_bad.log
 	@tail -1 $(ECO_CHECKS_DIR)/scan_order_bad.log \
-		| grep -q '^FAIL eco_scan_order chain 7 order differs at position 463: u_regs.noise_c_stage\[6\]' \
+		| grep -q '^FAIL eco_scan_order chain 7 order differs at position 334: u_regs.noise_c_stage\[6\]' \
 		|| { echo "eco_scan_order failed for another reason"; exit 1; }
 	@echo "eco_scan_order rejected $< as expected"
 

@@ -4,7 +4,7 @@ Runs
 Every run below was made on this machine with the committed flow. Slack is at
 the slow corner (1.08 V, 125 C) with 0.2 ns setup uncertainty and 5% derates,
 ideal clocks and wire parasitics estimated from placement, except in run 05,
-which has a built tree, and runs 06 and 07, which are sign-off's own figures on the
+which has a built tree, run 08, which stopped at global route, and runs 06, 07 and 09, which are sign-off's own figures on the
 routed and extracted layout. A dash is a figure that the run did not measure.
 
 .. list-table::
@@ -142,3 +142,27 @@ routed and extracted layout. A dash is a figure that the run did not measure.
      - 42,219
      - 736,238
      - 2083 x 1312
+   * - :doc:`08-clock-tree-attempts` (stopped)
+     - 293c4ba
+     - 1
+     - global route
+     - -0.741 (global route)
+     - -32.5
+     - +0.017 (fast)
+     - 0
+     - -
+     - not counted
+     - 636,071 (placed)
+     - 2099 x 1312
+   * - :doc:`09-post-route-repair` (sign-off)
+     - 293c4ba
+     - 1
+     - GDS, whole sign-off run
+     - +0.201
+     - 0
+     - +0.053 (fast)
+     - 0
+     - 0 router, 0 deck markers
+     - 41,264
+     - 714,612
+     - 2099 x 1312
