@@ -87,3 +87,5 @@ What the run does not show
 - The clock tree meets its limits with 0.07 ns of insertion margin and
   0.04 ns of skew margin at the slow corner, and the clock pin slew with
   4.8 ps at the typical corner. A layout change can take either away.
+
+.. image:: route-10.png

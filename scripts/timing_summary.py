@@ -348,14 +348,19 @@ def main():
 
     try:
         report = load_report(args.run)
+        # An ECO's run also names the frozen base database, so the one that is
+        # timed must be among the run's databases by name and by content.
         odb_keys = [key for key in report["inputs"] if key.endswith(".odb")]
-        if len(odb_keys) != 1:
-            raise Unreadable(f"report.json names {len(odb_keys)} databases")
+        if not odb_keys:
+            raise Unreadable("report.json names no database")
         if not args.database.is_file():
             raise Unreadable(f"{args.database} is missing")
+        named = [key for key in odb_keys if Path(key) == args.database]
+        if len(named) != 1:
+            raise Unreadable(f"{args.database} is not among the run's databases ({', '.join(odb_keys)})")
         digest = hashlib.sha256(args.database.read_bytes()).hexdigest()
-        if digest != report["inputs"][odb_keys[0]]:
-            raise Unreadable(f"{args.database} is not the database of the run ({odb_keys[0]})")
+        if digest != report["inputs"][named[0]]:
+            raise Unreadable(f"{args.database} is not the database of the run ({named[0]})")
 
         timing = args.run / "timing"
         modes = sorted(entry.name for entry in timing.iterdir() if entry.is_dir()) if timing.is_dir() else []

@@ -9,15 +9,16 @@ feeds a 5x5 window to a small interpolation network, angle reconciliation, a
 CORDIC and a noise-aware DoLP unit. An APB3 register file on its own clock
 holds the weights, noise coefficients and line width.
 
-<img src="runs/route-09.png" width="480" alt="routed layout: SRAM columns in the north-west, read words along the pin channels to the datapath in the east">
+<img src="runs/route-10.png" width="480" alt="routed layout: SRAM columns in the north-west, read words along the pin channels to the datapath in the east">
 
-The base revision is signed off: one `make signoff` run at commit 8134c1e
-gave SIGNOFF PASS for `signoff/pds.toml`, and every own check passed on the
-same database (runs record 10). The ECO revision, a hold and transition ECO
-on that routed database for the extended-life grade, is described under
-its own table below. The RTL is frozen at commit 293c4ba. Release 1.0 is not
-yet made: the release run (`signoff run --release` on both configurations)
-has not been run.
+Both revisions are signed off at commit 8134c1e. The base revision gave
+SIGNOFF PASS for `signoff/pds.toml` in `make signoff`, with every own check
+passing on the same database (runs record 10). The ECO revision, a hold and
+transition ECO on that routed database for the extended-life grade, gave
+SIGNOFF PASS for `signoff/pds_eco.toml` in `make signoff-eco`, with its own
+checks (runs record 11). The RTL is frozen at commit 293c4ba. Release 1.0
+is not yet made: `signoff run --release` has not been run on either
+configuration.
 
 ## Targets and results
 
@@ -56,7 +57,25 @@ the smallest setting, so the planned size is corrected in doc/plan.rst
 (section Size) to the measured one, and the cells added after placement are
 counted by kind in runs record 09.
 
-ECO_TABLE
+### ECO revision (extended-life grade)
+
+A scripted stage on the routed base database (`make eco`, flow/eco.tcl,
+doc/eco.rst), signed off by `signoff run signoff/pds_eco.toml --record`
+(`make signoff-eco` at commit 8134c1e, runs record 11).
+
+| target | limit | measured | run |
+|---|---|---|---|
+| hold | 60 ps uncertainty | +0.058 ns (fast corner, both modes) | [11](runs/11-eco.rst) |
+| core net transition | 0.8 ns | 0 pins over, worst 0.697 ns (slow corner) | [11](runs/11-eco.rst) |
+| setup | 7.518 ns | +0.201 ns (func, slow corner) | [11](runs/11-eco.rst) |
+| instances added or resized | at most 3% of 41,276 (1,238) | 195 in the stage's count, 184 in sign-off's (diodes aside) | [11](runs/11-eco.rst) |
+| frozen clock tree, SRAM placement, scan chains, logic, pins | no change | 0 changes; scan order of all 8 chains unchanged | sign-off and own check, [11](runs/11-eco.rst) |
+| equivalence with the unchanged RTL | equal | pass | [11](runs/11-eco.rst) |
+| hold buffers | under 8% of cell area | ECO_HOLD | own check, [11](runs/11-eco.rst) |
+| idle power | at most 15% of the workload's | ECO_IDLE | own check, [11](runs/11-eco.rst) |
+| scan shift | every chain | ECO_SCAN | own check |
+| DRC, LVS, antennas, IR drop | clean, 3% | clean, 0.19% | [11](runs/11-eco.rst) |
+
 
 ## What is closed and open
 
@@ -66,10 +85,18 @@ at HIDDEN 1 (frozen), the self-checking bench, coverage and mutants in CI,
 the constraints for both modes, the flow from RTL to GDS with repair on
 extracted parasitics, the base revision's sign-off (every check of
 `signoff/pds.toml`) and its own checks, the hand-off views and pin order
-(doc/integration.rst, doc/pin_order.csv) and the base timing summary
-(runs/timing-base.rst).
+(doc/integration.rst, doc/pin_order.csv), the ECO revision's sign-off
+(every check of `signoff/pds_eco.toml`) and its own checks, and the timing
+summaries of both revisions (runs/timing-base.rst, runs/timing-eco.rst).
 
-ECO_OPEN
+Open:
+
+- Release 1.0: both revisions pass their sign-off configurations and own
+  checks, but `signoff run --release` has not been run on either, and the
+  release commit is not yet named.
+- The `make signoff` run of record 10 was stopped in its last step
+  (`signoff-eco`), because the same step was run separately, in parallel,
+  as `make signoff-eco` (record 11).
 
 Known weaknesses:
 
