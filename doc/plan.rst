@@ -348,6 +348,16 @@ Budgets
   up at the slow corner and 12% down at the fast one, as sign-off extracts.
   The kit's LEF values give about half that capacitance.
 
+Second stepping
+---------------
+
+The extended-life grade ships as a second revision, an ECO on the routed
+base database with 60 ps of hold uncertainty and a 0.8 ns transition limit.
+It needs no change to the RTL or the bench, so there is no patch in eco/.
+The base's RTL, constraints and flow stay as they are, and the ECO is a
+stage of its own on the base's final database, described in the notes
+Anjouan-PDS second stepping.
+
 RTL freeze
 ----------
 
