@@ -70,10 +70,17 @@ frozen clock tree, logic, pins,   -                   0 changes
 pin order, outline, placement
 ================================  ==================  ==================
 
-Own checks on the ECO database, each with its bad case rejected for its
-own reason: the eight scan chains keep the base's order (5,530 flip-flops),
-the scan shift passes through every chain of the ECO netlist, and the
-hold-buffer area, the changed share and the idle power are given in the
-README from ``make eco-checks`` of this run.
+Own checks on the ECO database (``make eco-checks`` in this run), each with
+its bad case rejected for its own reason:
+
+- scan order: the eight chains hold the base's 5,530 flip-flops in the
+  base's order;
+- scan shift through every chain of the ECO netlist
+  (7 x 723 + 469 flip-flops);
+- hold buffers: 708 cells, 11,534 um2, 1.61% of cell area (limit 8%);
+- changed share: 195 added and resized of 41,276 instances, 0.47% (cap
+  1,238);
+- idle power: 3.726 mW idle against 60.134 mW on the workload, 6.2%
+  (limit 15%).
 
 .. image:: route-11-eco.png

@@ -71,9 +71,9 @@ doc/eco.rst), signed off by `signoff run signoff/pds_eco.toml --record`
 | instances added or resized | at most 3% of 41,276 (1,238) | 195 in the stage's count, 184 in sign-off's (diodes aside) | [11](runs/11-eco.rst) |
 | frozen clock tree, SRAM placement, scan chains, logic, pins | no change | 0 changes; scan order of all 8 chains unchanged | sign-off and own check, [11](runs/11-eco.rst) |
 | equivalence with the unchanged RTL | equal | pass | [11](runs/11-eco.rst) |
-| hold buffers | under 8% of cell area | ECO_HOLD | own check, [11](runs/11-eco.rst) |
-| idle power | at most 15% of the workload's | ECO_IDLE | own check, [11](runs/11-eco.rst) |
-| scan shift | every chain | ECO_SCAN | own check |
+| hold buffers | under 8% of cell area | 708 cells, 11,534 um2, 1.61% | own check, [11](runs/11-eco.rst) |
+| idle power | at most 15% of the workload's | 3.726 of 60.134 mW, 6.2% | own check, [11](runs/11-eco.rst) |
+| scan shift | every chain | 8 chains, 7 x 723 + 469 flip-flops, passed on the ECO netlist | own check |
 | DRC, LVS, antennas, IR drop | clean, 3% | clean, 0.19% | [11](runs/11-eco.rst) |
 
 
