@@ -13,7 +13,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 export BUILD_DIR := $(BUILD)
 export THREADS
 
-.PHONY: all signoff synth scan floorplan pdn place cts grt route postroute clockslew final picture check-floorplan check-floorplan-bad early cases-check bench function ci clean FORCE
+.PHONY: all signoff signoff-base release synth scan floorplan pdn place cts grt route postroute clockslew final picture check-floorplan check-floorplan-bad early cases-check bench function ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: final picture
@@ -179,19 +179,33 @@ ci: cases-check function place picture check-floorplan check-floorplan-bad early
 
 # SIGN-OFF
 # The command runs whole, then every own check, and each reports even when
-# an earlier one failed.
+# an earlier one failed. The base's chain (views, sign-off, own checks) and
+# the ECO's (stage, views, sign-off, own checks) share only the final
+# database, so they run side by side once it is built.
+# RELEASE=1 applies sign-off's release bars to both configurations. Such a
+# run compares its figures with runs/signoff.csv and cannot rewrite it, so
+# it runs without --record.
 SIM_CHECKS_DIR := $(BUILD)/checks/sims
 POWER_DIR := $(BUILD)/checks/power
+RELEASE ?=
+SIGNOFF_FLAGS = $(if $(RELEASE),--release,--record)
 
 signoff: final
+	@mkdir -p $(BUILD)/checks
+	@$(MAKE) --no-print-directory -k -j2 signoff-base signoff-eco
+
+signoff-base: final
 	@mkdir -p $(BUILD)/checks; status=0; \
 	$(MAKE) --no-print-directory handoff-base || status=1; \
-	signoff run signoff/pds.toml --record > $(BUILD)/checks/signoff.log 2>&1 || status=1; \
+	signoff run signoff/pds.toml $(SIGNOFF_FLAGS) > $(BUILD)/checks/signoff.log 2>&1 || status=1; \
 	tail -1 $(BUILD)/checks/signoff.log; \
-	for target in own-layout-checks own-sim-checks own-power-checks signoff-eco; do \
+	for target in own-layout-checks own-sim-checks own-power-checks; do \
 		$(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
+
+release:
+	@$(MAKE) --no-print-directory signoff RELEASE=1
 
 include $(wildcard mk/*.mk)
 

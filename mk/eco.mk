@@ -43,7 +43,7 @@ $(ECO_DIR)/pds_eco.gds: flow/stream.py $(ECO_DIR)/pds_eco.odb
 signoff-eco: eco
 	@mkdir -p $(ECO_CHECKS_DIR); status=0; \
 	$(MAKE) --no-print-directory handoff-eco || status=1; \
-	signoff run signoff/pds_eco.toml --record > $(ECO_CHECKS_DIR)/signoff.log 2>&1 || status=1; \
+	signoff run signoff/pds_eco.toml $(SIGNOFF_FLAGS) > $(ECO_CHECKS_DIR)/signoff.log 2>&1 || status=1; \
 	tail -1 $(ECO_CHECKS_DIR)/signoff.log; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
