@@ -64,9 +64,16 @@ allow for:
   with the netlist and SPEF.
 - They carry no derate. The top applies its own, 5% early and late as the
   block was signed off.
-- The clock ports have no driving cell. With the SDC's sg13g2_buf_4 on
-  pix_clk the fast model's clock-to-output rose by 60 ps, which would count
-  the top's own clock driver twice.
+- No port has a driving cell, since write_timing_model adds the driver's
+  delay to every arc of its port, and the top would count its own driver
+  twice. With the SDC's sg13g2_buf_4 on pix_clk the fast model's
+  clock-to-output rose by 60 ps; on the data inputs the setup and hold
+  constraints moved by up to 29 ps at the fast corner and 106 ps at the slow
+  one, hold to the optimistic side (base revision, models written with and
+  without the driver on the database of runs record 10). The data inputs
+  keep the transition that the SDC's sg13g2_buf_4 gives them at each corner
+  (scripts/handoff_port_slews.tcl), so the scalar constraint arcs are taken
+  at that transition.
 - The clock insertion to the block's registers is given as
   ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on pix_clk and
   apb_pclk. OpenSTA reads them as internal clock latency

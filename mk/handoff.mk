@@ -50,7 +50,7 @@ VIEW_LOGS := $(VIEW_DIR)/logs
 VIEW_ODB := $(VIEW_SOURCE)/$(VIEW_STEM).odb
 VIEW_INPUTS := $(VIEW_ODB) $(VIEW_SOURCE)/$(VIEW_STEM).v $(VIEW_SOURCE)/$(VIEW_STEM).gds \
 	$(VIEW_SOURCE)/$(VIEW_STEM)_max.spef $(VIEW_SOURCE)/$(VIEW_STEM)_min.spef $(VIEW_FUNC_SDC) $(VIEW_SHIFT_SDC)
-VIEW_SCRIPTS := flow/config.tcl $(addprefix scripts/handoff_,corners.tcl spef.tcl lef.tcl liberty.tcl sdc.tcl) \
+VIEW_SCRIPTS := flow/config.tcl $(addprefix scripts/handoff_,corners.tcl spef.tcl lef.tcl liberty.tcl port_slews.tcl sdc.tcl) \
 	$(sort $(wildcard constraints/*.sdc))
 VIEWS := $(VIEW_DIR)/pds_top.gds $(VIEW_DIR)/pds_top.v $(VIEW_DIR)/pds_top.lef \
 	$(foreach corner,$(HANDOFF_CORNERS),$(VIEW_DIR)/pds_top_$(corner).spef $(VIEW_DIR)/pds_top_$(corner).lib) \
@@ -97,9 +97,14 @@ $(VIEW_DIR)/pds_top_typ_1p20V_25C.spef: $(VIEW_DIR)/inputs.sha
 $(VIEW_DIR)/pds_top.lef: $(VIEW_DIR)/inputs.sha
 	$(call view_writer,$(VIEW_ENV) HANDOFF_LEF=$@,handoff_lef)
 
-$(VIEW_DIR)/pds_top_%.lib: $(VIEW_DIR)/pds_top_%.spef
+.PRECIOUS: $(VIEW_LOGS)/port_slews_%.tcl
+$(VIEW_LOGS)/port_slews_%.tcl: $(VIEW_DIR)/pds_top_%.spef
 	$(call view_writer,$(VIEW_ENV) HANDOFF_CORNER=$* HANDOFF_SPEF=$< HANDOFF_SDC=$(VIEW_FUNC_SDC) \
-		HANDOFF_LIBERTY=$@,handoff_liberty)
+		HANDOFF_PORT_SLEWS=$@,handoff_port_slews)
+
+$(VIEW_DIR)/pds_top_%.lib: $(VIEW_DIR)/pds_top_%.spef $(VIEW_LOGS)/port_slews_%.tcl
+	$(call view_writer,$(VIEW_ENV) HANDOFF_CORNER=$* HANDOFF_SPEF=$< HANDOFF_SDC=$(VIEW_FUNC_SDC) \
+		HANDOFF_PORT_SLEWS=$(VIEW_LOGS)/port_slews_$*.tcl HANDOFF_LIBERTY=$@,handoff_liberty)
 
 $(VIEW_DIR)/pds_top_func.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(VIEW_DIR)/pds_top_$(corner).spef)
 	$(call view_writer,$(VIEW_ENV) HANDOFF_VIEWS=$(VIEW_DIR) HANDOFF_SDC=$(VIEW_FUNC_SDC) HANDOFF_FLAT_SDC=$@,handoff_sdc)

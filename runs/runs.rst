@@ -4,8 +4,9 @@ Runs
 Every run below was made on this machine with the committed flow. Slack is at
 the slow corner (1.08 V, 125 C) with 0.2 ns setup uncertainty and 5% derates,
 ideal clocks and wire parasitics estimated from placement, except in run 05,
-which has a built tree, run 08, which stopped at global route, and runs 06, 07 and 09, which are sign-off's own figures on the
-routed and extracted layout. A dash is a figure that the run did not measure.
+which has a built tree, run 08, which stopped at global route, and runs 06, 07
+and 09 to 11, which are sign-off's own figures on the routed and extracted
+layout. A dash is a figure that the run did not measure.
 
 .. list-table::
    :header-rows: 1
@@ -165,4 +166,28 @@ routed and extracted layout. A dash is a figure that the run did not measure.
      - 0 router, 0 deck markers
      - 41,264
      - 714,612
+     - 2099 x 1312
+   * - :doc:`10-clock-slew-and-signoff` (sign-off, PASS)
+     - 293c4ba
+     - 1
+     - GDS, whole sign-off run
+     - +0.201
+     - 0
+     - +0.064 (fast)
+     - 0
+     - 0 router, 0 deck markers
+     - 41,264
+     - 714,678
+     - 2099 x 1312
+   * - :doc:`11-eco` (ECO revision, sign-off, PASS)
+     - 293c4ba
+     - 1
+     - ECO on the routed base, whole sign-off run
+     - +0.201
+     - 0
+     - +0.058 (fast, 60 ps uncertainty)
+     - 0
+     - 0 router, 0 deck markers
+     - 41,390
+     - 716,570
      - 2099 x 1312

@@ -14,18 +14,19 @@ define_corners $corner
 read_corner $corner
 
 # CONSTRAINTS
-# Clock ports get no driving cell, because write_timing_model adds its delay
-# to every arc (60 ps at the fast corner). Port delays are read without the
-# mean-arrival reference, since the model is made without them.
+# No port gets a driving cell, because write_timing_model adds its delay to
+# every arc of the port, which the top would count beside its own drivers:
+# 60 ps on pix_clk's clock-to-output at the fast corner, and up to 29 ps
+# (fast) and 106 ps (slow) off the data inputs' hold constraints. The data inputs keep the transition that the SDC's
+# driver gives them at this corner (scripts/handoff_port_slews.tcl). Port
+# delays are read without the mean-arrival reference, since the model is
+# made without them.
+set port_slews $::env(HANDOFF_PORT_SLEWS)
+require $port_slews
 rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {
-    set kept {}
-    foreach port [lindex $args end] {
-        if {[get_name $port] ni {pix_clk apb_pclk}} { lappend kept $port }
-    }
-    sdc_set_driving_cell {*}[lrange $args 0 end-1] $kept
-}
+proc set_driving_cell {args} {}
 read_sdc $sdc
+source $port_slews
 set_propagated_clock [all_clocks]
 
 # PARASITICS
