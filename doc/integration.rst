@@ -292,6 +292,16 @@ A_BM                                              all ones   every write is a wh
 A_DLY                                             1          as the SRAM's datasheet asks
 ================================================= ========== ===============================
 
+Fill and density
+----------------
+
+The block's layout has standard-cell fillers but no metal or Activ fill.
+Sign-off ran the kit's DRC deck without its density rules (the release run
+of runs record 12 notes that density was not checked), so the chip's fill
+pass must cover the block's area, and metal and Activ density are judged on
+the chip. The kit's extra rules ran with no marker in the sign-off runs of
+records 10 and 11; sign-off leaves them out of a release of this size.
+
 Revisions
 ---------
 

@@ -5,7 +5,7 @@ Every run below was made on this machine with the committed flow. Slack is at
 the slow corner (1.08 V, 125 C) with 0.2 ns setup uncertainty and 5% derates,
 ideal clocks and wire parasitics estimated from placement, except in run 05,
 which has a built tree, run 08, which stopped at global route, and runs 06, 07
-and 09 to 11, which are sign-off's own figures on the routed and extracted
+and 09 to 12, which are sign-off's own figures on the routed and extracted
 layout. A dash is a figure that the run did not measure.
 
 .. list-table::
@@ -190,4 +190,16 @@ layout. A dash is a figure that the run did not measure.
      - 0 router, 0 deck markers
      - 41,390
      - 716,570
+     - 2099 x 1312
+   * - :doc:`12-release-1.0` (both revisions, release bars, PASS)
+     - 293c4ba
+     - 1
+     - empty build folder to GDS, ECO, both sign-off runs
+     - +0.201
+     - 0
+     - +0.064 / +0.058 (fast)
+     - 0
+     - 0 router, 0 deck markers
+     - 41,264 / 41,390
+     - 714,678 / 716,570
      - 2099 x 1312

@@ -11,14 +11,17 @@ holds the weights, noise coefficients and line width.
 
 <img src="runs/route-10.png" width="480" alt="routed layout: SRAM columns in the north-west, read words along the pin channels to the datapath in the east">
 
-Both revisions are signed off at commit 8134c1e. The base revision gave
-SIGNOFF PASS for `signoff/pds.toml` in `make signoff`, with every own check
-passing on the same database (runs record 10). The ECO revision, a hold and
-transition ECO on that routed database for the extended-life grade, gave
-SIGNOFF PASS for `signoff/pds_eco.toml` in `make signoff-eco`, with its own
-checks (runs record 11). The RTL is frozen at commit 293c4ba. Release 1.0
-is not yet made: `signoff run --release` has not been run on either
-configuration.
+**Release 1.0 is commit 5447f3c.** It contains the frozen RTL (commit
+293c4ba, HIDDEN 1), the flow, constraints and sign-off configurations of
+both revisions, the hand-off view writers and notes, and doc/pin_order.csv.
+`make release` on a clean clone of 5447f3c, from an empty build folder and
+with an empty HOME, built both revisions from nothing and gave SIGNOFF PASS
+under sign-off's release bars for `signoff/pds.toml` (31 passed) and
+`signoff/pds_eco.toml` (32 passed), with every own check passing and every
+bad case rejected (runs record 12, 201.7 minutes). Its databases are
+bit-identical to those of runs records 10 and 11 (commit 8134c1e), from which
+the figures below come; record 12 compares them. The ECO revision is a hold
+and transition ECO on that routed database for the extended-life grade.
 
 ## Targets and results
 
@@ -87,16 +90,12 @@ extracted parasitics, the base revision's sign-off (every check of
 `signoff/pds.toml`) and its own checks, the hand-off views and pin order
 (doc/integration.rst, doc/pin_order.csv), the ECO revision's sign-off
 (every check of `signoff/pds_eco.toml`) and its own checks, and the timing
-summaries of both revisions (runs/timing-base.rst, runs/timing-eco.rst).
+summaries of both revisions (runs/timing-base.rst, runs/timing-eco.rst),
+and release 1.0 (commit 5447f3c, runs record 12).
 
-Open:
-
-- Release 1.0: both revisions pass their sign-off configurations and own
-  checks, but `signoff run --release` has not been run on either, and the
-  release commit is not yet named.
-- The `make signoff` run of record 10 was stopped in its last step
-  (`signoff-eco`), because the same step was run separately, in parallel,
-  as `make signoff-eco` (record 11).
+Open: nothing on the pending list (signoff/pending is empty). Not checked:
+metal and Activ density, since the block carries no fill (left to the chip,
+doc/integration.rst, section Fill and density).
 
 Known weaknesses:
 
@@ -107,9 +106,11 @@ Known weaknesses:
 - The four-state reset simulation reads the RTL through a Yosys elaboration,
   since Icarus cannot read its unpacked array parameters, and the idle-power
   and scan-shift simulations have no delays.
-- The base of record 10 was built on the build folder of record 09 (stages
-  redone on content at 8 threads), not from an empty folder, and no
-  `make signoff` from an empty build folder was run in this session.
+- The hand-off Liberty models have scalar constraint arcs, taken at the
+  transition that an sg13g2_buf_4 gives each data input; a slower driver at
+  the top needs flat timing with the netlist and SPEF.
+- The release run left out the kit's extra DRC rules (sign-off drops them at
+  a release of over 10,000 cells); they passed in records 10 and 11.
 
 ## Building and testing
 
@@ -123,20 +124,22 @@ runs the flow through placement (failing on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply),
 holds the placed design to the floorplan and scan targets, shows that check
 failing on a bad input, runs `signoff run --early` on the placed database,
-and runs the four-state reset check and its bad case. It took 22 minutes
-on a clean clone of commit 8134c1e with an empty HOME, beside other runs.
+and runs the four-state reset check and its bad case. It took 18 minutes
+on a clean clone of commit 5447f3c with an empty HOME, beside other runs.
 
 `make signoff` builds everything to GDS (`make final`, about two hours on
 8 threads: synthesis, scan, floorplan, grid, placement, clock tree, global
 route, detailed route, repair on extracted parasitics, clock slew, fill),
-writes and checks the base revision's hand-off views, runs
-`signoff run signoff/pds.toml --record` whole (about 45 minutes, most of it
-DRC), then the project's own checks, each with its bad case:
-`own-layout-checks` (insertion delay and skew, utilization, hold-buffer
-area), `own-sim-checks` (scan shift through every chain, four-state reset)
-and `own-power-checks` (idle power). Last it runs `signoff-eco`: the ECO
-stage on the routed base (`make eco`, doc/eco.rst), the ECO revision's
-views, `signoff run signoff/pds_eco.toml --record` and the ECO's own checks.
+then runs two chains side by side. The base's: its hand-off views,
+`signoff run signoff/pds.toml --record` whole (about 20 minutes, most of it
+DRC), and the own checks, each with its bad case: `own-layout-checks`
+(insertion delay and skew, utilization, hold-buffer area), `own-sim-checks`
+(scan shift through every chain, four-state reset) and `own-power-checks`
+(idle power). The ECO's (`signoff-eco`): the ECO stage on the routed base
+(`make eco`, doc/eco.rst), its views, `signoff run signoff/pds_eco.toml
+--record` and the ECO's own checks. `make release` is the same with
+`--release` in place of `--record` (3 hours 22 minutes from an empty build
+folder, runs record 12).
 `make handoff` writes the views of both revisions (doc/integration.rst).
 Stages are redone only when their inputs' content changes. `HIDDEN` and
 `THREADS` are make variables (default 1 and 8); runs repeat exactly at a
