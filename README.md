@@ -89,7 +89,7 @@ the constraints for both modes, the flow from RTL to GDS with repair on
 extracted parasitics, the base revision's sign-off (every check of
 `signoff/pds.toml`) and its own checks, the hand-off views and pin order
 (doc/integration.rst, doc/pin_order.csv), the ECO revision's sign-off
-(every check of `signoff/pds_eco.toml`) and its own checks, and the timing
+(every check of `signoff/pds_eco.toml`) and its own checks, the timing
 summaries of both revisions (runs/timing-base.rst, runs/timing-eco.rst),
 and release 1.0 (commit 5447f3c, runs record 12).
 
