@@ -68,11 +68,12 @@ set_input_delay {*}$pix_outside -min 0.0 $scan_controls
 set_input_delay {*}$apb_outside -max $apb_scan_budget -add_delay $scan_controls
 set_input_delay {*}$apb_outside -min 0.0 -add_delay $scan_controls
 
-# With the enables free, the two clocks' delays meet flip-flops of the other
-# domain at edges that have no common period. The flow bounds the enables to
-# one APB clock period instead, half of the shift period.
+# Both sign-off modes hold the enables constant, so neither times a path
+# from them. In test, scan_en changes between the last shift edge and the
+# capture edge, so the flow, which leaves both free, bounds them to one shift
+# period.
 if {$scan_state eq "free"} {
-    set_max_delay $apb_period -from $scan_controls
+    set_max_delay $shift_period -from $scan_controls
 }
 
 # RESETS
@@ -83,10 +84,19 @@ set_input_delay {*}$apb_outside -min 0.0 [get_ports apb_presetn]
 
 # Both resets are asserted asynchronously and released through a synchronizer,
 # so the pin only needs its assertion bounded to one pixel clock period. With
-# scan_mode at 1 the pin reaches every flip-flop of its domain.
-set_max_delay -ignore_clock_latency $pix_period -from [get_ports {pix_rst_n apb_presetn}]
+# scan_mode at 1 the pin reaches every flip-flop of its domain, which only
+# shift mode times, at its own period. The flow, with scan_mode free, keeps
+# the functional bound to the synchronizers and the shift bound elsewhere.
+set reset_pins [get_ports {pix_rst_n apb_presetn}]
+if {$scan_state eq "free"} {
+    set_max_delay -ignore_clock_latency $shift_period -from $reset_pins
+    set_max_delay -ignore_clock_latency $pix_period -from $reset_pins \
+        -to [get_cells {u_pix_rst_sync.sync_* u_apb_rst_sync.sync_*}]
+} else {
+    set_max_delay -ignore_clock_latency $pix_period -from $reset_pins
+}
 # No hold relation exists to an asynchronous pin.
-set_false_path -hold -from [get_ports {pix_rst_n apb_presetn}]
+set_false_path -hold -from $reset_pins
 
 # CLOCK DOMAIN CROSSINGS
 # Every crossing is bounded to one pixel clock period, the faster clock. The

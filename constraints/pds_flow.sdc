@@ -2,6 +2,7 @@
 # and both the functional paths and the shift paths are repaired. Sign-off
 # holds them constant in each of its modes.
 set pix_period 7.518
+set shift_period 40.0
 set apb_period 20.0
 set scan_state free
 set pix_in_max 3.0

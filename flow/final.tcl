@@ -47,6 +47,8 @@ foreach corner {slow fast} {
         [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] min]]]
 }
 report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $stage_dir/worst_setup.rpt
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end -digits 3 > $stage_dir/top_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end -digits 3 > $stage_dir/top_hold.rpt
 report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $stage_dir/worst_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt
 

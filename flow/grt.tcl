@@ -83,6 +83,8 @@ proc report_slack {file label} {
     }
 }
 report_slack $file "global route"
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end -digits 3 > $stage_dir/top_setup_before_repair.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end -digits 3 > $stage_dir/top_hold_before_repair.rpt
 
 # REPAIR ON ROUTED PARASITICS
 # Routed wires add hold delay to some paths and take it from others, so
@@ -106,6 +108,8 @@ estimate_parasitics -global_routing
 report_slack $file "after repair"
 close $file
 report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $stage_dir/worst_setup.rpt
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end -digits 3 > $stage_dir/top_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end -digits 3 > $stage_dir/top_hold.rpt
 report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $stage_dir/worst_hold.rpt
 
 # ANTENNAS

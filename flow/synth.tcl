@@ -4,7 +4,7 @@ set out $::env(STAGE_DIR)
 set start [clock milliseconds]
 
 # READ
-read_liberty -lib $cell_lib_slow
+read_liberty -lib $synth_lib
 read_liberty -lib $macro_lib_slow
 read_slang -top $top -G HIDDEN=$::env(HIDDEN) {*}$::env(RTL_FILES)
 hierarchy -check -top $top
@@ -23,7 +23,7 @@ clockgate -pos $clock_gate_cell GATE:CLK:GCLK -tie_lo SCE
 # MAPPING
 set dont_use_args {}
 foreach cell $dont_use { lappend dont_use_args -dont_use $cell }
-dfflibmap -liberty $cell_lib_slow {*}$dont_use_args
+dfflibmap -liberty $synth_lib {*}$dont_use_args
 opt
 setundef -zero
 
@@ -33,7 +33,7 @@ set abc_script $::env(SCRATCH_DIR)/abc_area.script
 set script [open $abc_script w]
 puts $script "strash\ndch\nmap -B 0.9\ntopo\nstime -c"
 close $script
-abc -liberty $cell_lib_slow -script $abc_script {*}$dont_use_args
+abc -liberty $synth_lib -script $abc_script {*}$dont_use_args
 
 # NETLIST
 splitnets
@@ -41,7 +41,7 @@ opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf {*}$port_buffer
 check -assert -mapped
-tee -q -o $out/stat.txt stat -liberty $cell_lib_slow
+tee -q -o $out/stat.txt stat -liberty $synth_lib
 write_verilog -noattr -noexpr -nohex -nodec $out/pds_synth.v
 
 set runtime [open $out/runtime.txt w]

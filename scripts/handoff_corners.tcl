@@ -17,7 +17,7 @@ set handoff_corners {
 proc read_corner {corner} {
     foreach {name cells macro} $::handoff_corners {
         if {$name ne $corner} continue
-        foreach file [list $::kit/sg13g2_stdcell/lib/$cells.lib $::kit/sg13g2_sram/lib/${::macro_master}_$macro.lib] {
+        foreach file [list $::cell_views/$cells.lib $::kit/sg13g2_sram/lib/${::macro_master}_$macro.lib] {
             if {![file readable $file]} { fail "cannot read $file" }
             read_liberty -corner $corner $file
         }

@@ -3,7 +3,7 @@ source flow/config.tcl
 # DATABASE AND TYPICAL LIBRARIES
 read_db $::env(POWER_ODB)
 puts "INSTANCES [llength [[ord::get_db_block] getInsts]]"
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+read_liberty $cell_views/sg13g2_stdcell_typ_1p20V_25C.lib
 read_liberty $kit/sg13g2_sram/lib/${macro_master}_typ_1p20V_25C.lib
 
 # CONSTRAINTS

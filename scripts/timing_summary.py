@@ -9,6 +9,7 @@ import textwrap
 from pathlib import Path
 
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
+CELL_VIEWS = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2" / "lib"
 MACRO = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 LIBRARIES = {
     "slow_1p08V_125C": ("sg13g2_stdcell_slow_1p08V_125C", "slow_1p08V_125C"),
@@ -217,7 +218,7 @@ def macro_sinks(args, run, mode, corner, listed):
     inputs = {
         "database": args.database,
         "corner": corner,
-        "cells": KIT / "sg13g2_stdcell" / "lib" / f"{cells}.lib",
+        "cells": CELL_VIEWS / f"{cells}.lib",
         "macro": KIT / "sg13g2_sram" / "lib" / f"{MACRO}_{macro}.lib",
         "spef": run / "parasitics" / f"{corner}.spef",
         "sdc": run / "timing" / mode / corner / "effective.sdc",

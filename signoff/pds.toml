@@ -14,6 +14,15 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 committed = "doc/pin_order.csv"
 built = "build/pds/handoff/base/pds_top_pin_order.csv"
 
+# POWER, release 1.1 targets on the workload at the typical corner
+[[goal]]
+figure = "power_mw"
+max = 55.0
+
+[[goal]]
+figure = "clock_power_mw"
+max = 15.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pds_func.sdc"]

@@ -44,6 +44,15 @@ max = 1238
 figure = "cells_removed"
 max = 0
 
+# POWER, release 1.1 targets on the workload at the typical corner
+[[goal]]
+figure = "power_mw"
+max = 55.0
+
+[[goal]]
+figure = "clock_power_mw"
+max = 15.0
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
