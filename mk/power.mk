@@ -50,3 +50,21 @@ idle-power-cts-netlist:
 	echo 'read_db $(BUILD)/cts/pds_cts.odb; write_verilog $(POWER_DIR)/pds_cts.v' \
 		| openroad -no_init -no_splash -exit > $(POWER_DIR)/pds_cts_netlist.log 2>&1 \
 		|| { cat $(POWER_DIR)/pds_cts_netlist.log; exit 1; }
+
+# POWER BREAKDOWN
+# Reads the stage databases of $(BUILD) and sign-off's power of the final one,
+# and never starts the flow or sign-off.
+SIGNOFF_DIR ?= build/signoff/pds
+BREAKDOWN_DIR ?= $(BUILD)/checks/power_breakdown
+
+.PHONY: power-breakdown
+
+power-breakdown:
+	@mkdir -p $(BREAKDOWN_DIR)
+	BUILD_DIR=$(BUILD) BREAKDOWN_DIR=$(BREAKDOWN_DIR) openroad -no_init -no_splash -exit -threads $(POWER_THREADS) \
+		scripts/power_breakdown.tcl > $(BREAKDOWN_DIR)/databases.log 2>&1 \
+		|| { tail -20 $(BREAKDOWN_DIR)/databases.log; exit 1; }
+	@grep -q '^power_breakdown: databases written' $(BREAKDOWN_DIR)/databases.log \
+		|| { tail -20 $(BREAKDOWN_DIR)/databases.log; echo "power_breakdown.tcl stopped early"; exit 1; }
+	python3 scripts/power_breakdown.py --build $(BUILD) --signoff $(SIGNOFF_DIR) --db $(BREAKDOWN_DIR) \
+		--out $(BUILD)/checks/power_breakdown.rst
