@@ -9,11 +9,12 @@ CHECK_LOGS = $(BUILD)/checks
 CHECK_OPENROAD = timeout $(CHECK_TIMEOUT) openroad -no_init -no_splash -exit -threads $(THREADS)
 
 CLOCK_TREE_CASE := tests/cases/clock_tree_late_sink.tcl
+CLOCK_TREE_GATED_CASE := tests/cases/clock_tree_enable_gated.tcl
 UTILIZATION_CASE := tests/cases/utilization_core_shrunk.tcl
 HOLD_BUFFERS_CASE := tests/cases/hold_buffers_delay_flood.tcl
 
 OWN_CHECKS := check-clock-tree check-utilization check-hold-buffers \
-	check-clock-tree-bad check-utilization-bad check-hold-buffers-bad
+	check-clock-tree-bad check-clock-tree-gated-bad check-utilization-bad check-hold-buffers-bad
 
 .PHONY: $(OWN_CHECKS) own-layout-checks
 
@@ -27,14 +28,17 @@ define run_check
 		grep -Ev '^\[(INFO|WARNING) ' $(CHECK_LOGS)/$(1).log; exit $$status
 endef
 
-# A bad case must make the check fail with its own FAIL line.
+# A bad case must make the check fail with its own FAIL line. Its log is
+# named after the target, as the summary expects.
+bad_log = $(CHECK_LOGS)/$(subst -,_,$(patsubst check-%,%,$@)).log
+
 define run_bad_case
 	@mkdir -p $(CHECK_LOGS)
 	@if ODB=$(FINAL_ODB) SPEF=$(SPEF) CASE=$(2) $(CHECK_OPENROAD) scripts/check_$(1).tcl \
-		> $(CHECK_LOGS)/$(1)_bad.log 2>&1; then \
-		grep -Ev '^\[(INFO|WARNING) ' $(CHECK_LOGS)/$(1)_bad.log; echo "check_$(1) passed the bad case $(2)"; exit 1; fi
-	@grep -E '^(case:|latest 1 |FAIL|Error|\[ERROR)' $(CHECK_LOGS)/$(1)_bad.log
-	@grep -q '^FAIL $(1) ' $(CHECK_LOGS)/$(1)_bad.log \
+		> $(bad_log) 2>&1; then \
+		grep -Ev '^\[(INFO|WARNING) ' $(bad_log); echo "check_$(1) passed the bad case $(2)"; exit 1; fi
+	@grep -E '^(case:|latest 1 |FAIL|Error|\[ERROR)' $(bad_log)
+	@grep -q '^FAIL $(1) ' $(bad_log) \
 		|| { echo "check_$(1) stopped without a verdict on $(2)"; exit 1; }
 endef
 
@@ -61,6 +65,17 @@ check-clock-tree-bad: $(CLOCK_TREE_CASE)
 			echo "check_clock_tree failed for another reason"; exit 1; fi
 	@echo "check_clock_tree rejected $< as expected"
 
+# The root gate's enable flip-flop, moved onto the gate's output, must be
+# named as a free sink behind that gate. The skew limit breaks as well, which
+# alone would not show that the structural rule saw the case.
+check-clock-tree-gated-bad: $(CLOCK_TREE_GATED_CASE)
+	$(call run_bad_case,clock_tree,$<)
+	@log=$(bad_log); \
+		expected=$$(sed -n 's/^case: \(clk_en_q[^ ]*\) moved behind \([^ ]*\) .*/free sink \1 behind gate \2/p' $$log); \
+		if [ -z "$$expected" ] || ! grep -qxF "FAIL clock_tree $$expected" $$log; then \
+			echo "check_clock_tree failed for another reason"; exit 1; fi
+	@echo "check_clock_tree rejected $< as expected"
+
 check-utilization-bad: $(UTILIZATION_CASE)
 	$(call run_bad_case,utilization,$<)
 	@grep -q '^case: core shrunk' $(CHECK_LOGS)/utilization_bad.log \
@@ -81,7 +96,7 @@ check-hold-buffers-bad: $(HOLD_BUFFERS_CASE)
 own-layout-checks:
 	@mkdir -p $(CHECK_LOGS)
 	@failed=0; \
-	printf '%-24s %-6s %s\n' check result figure > $(CHECK_LOGS)/summary.txt; \
+	printf '%-28s %-6s %s\n' check result figure > $(CHECK_LOGS)/summary.txt; \
 	for target in $(OWN_CHECKS); do \
 		log=$(CHECK_LOGS)/$$(echo $$target | sed 's/^check-//; s/-/_/g').log; \
 		rm -f $$log; \
@@ -90,7 +105,7 @@ own-layout-checks:
 		case $$target in *-bad) verdict='check \1, ';; *) verdict='';; esac; \
 		figure=$$(sed -n "s/^\(PASS\|FAIL\) [a-z_]* /$$verdict/p" $$log 2>/dev/null | tail -1); \
 		[ -n "$$figure" ] || figure="no verdict, see $(CHECK_LOGS)/$$target.out"; \
-		printf '%-24s %-6s %s\n' $$target $$result "$$figure" >> $(CHECK_LOGS)/summary.txt; \
+		printf '%-28s %-6s %s\n' $$target $$result "$$figure" >> $(CHECK_LOGS)/summary.txt; \
 	done; \
 	cat $(CHECK_LOGS)/summary.txt; \
 	exit $$failed

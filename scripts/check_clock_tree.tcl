@@ -13,8 +13,13 @@ set odb [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$build/final/pds_final.
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$build/final/pds_final_max.spef"}]
 set case [expr {[info exists ::env(CASE)] ? $::env(CASE) : ""}]
 
+# Free sink faults collected so far are printed as well, so that a later
+# stop cannot hide them.
 proc fail {message} {
     puts "FAIL clock_tree $message"
+    if {[info exists ::free_faults]} {
+        foreach fault $::free_faults { puts "FAIL clock_tree $fault" }
+    }
     exit 1
 }
 
@@ -94,6 +99,200 @@ if {$case ne ""} {
     source $case
 }
 if {$spef eq "none"} { estimate_parasitics -placement }
+
+# CLOCK TREE CELLS
+# A tree is followed through buffers, delay cells, inverters and clock
+# gates, and every other load ends it. Pin names are kept without escapes to match the timer.
+set tree_cells {^sg13g2_(buf|dlygate|inv|slgcp|lgcp)}
+set gate_cells {^sg13g2_(slgcp|lgcp)}
+set block [ord::get_db_block]
+
+proc plain {name} { string map {\\ ""} $name }
+
+proc tree_below {net} {
+    set nets {}
+    set loads {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $nets [$net getName]]} continue
+        dict set nets [$net getName] $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp $::tree_cells [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+                }
+            } else {
+                dict set loads "[plain [$inst getName]]/[[$iterm getMTerm] getName]" $iterm
+            }
+        }
+    }
+    return [list $nets $loads]
+}
+
+# FREE SINKS
+# These flip-flops must keep their clock while the root gate is closed, or the
+# block stays in reset or never wakes. Scan shift forces every gate open and
+# hides such a fault, so the rule is checked on the connectivity and not in
+# simulation. Each pattern must match exactly the given number of flip-flops,
+# so a rename fails here instead of emptying the list.
+set free_sinks {
+    clk_en_q*        pix_clk  1
+    u_pix_rst_sync.* pix_clk  2
+    u_apb_rst_sync.* apb_pclk 2
+}
+set max_trace 200
+set free_faults {}
+
+set root [$block findInst $pix_root_gate]
+if {$root eq "NULL"} { fail "no root gate $pix_root_gate" }
+if {![regexp $gate_cells [[$root getMaster] getName]]} {
+    fail "root gate $pix_root_gate is a [[$root getMaster] getName]"
+}
+
+# A clock gate passes the free clock only when an enable is held at 1 by a
+# tie-high cell or the supply net. Any other gate can close.
+proc tied_high {inst} {
+    foreach pin {GATE SCE} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {[$net getSigType] eq "POWER"} { return $pin }
+        set drivers [lmap driver [$net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            set driver
+        }]
+        if {[llength $drivers] == 1 && [[[[lindex $drivers 0] getInst] getMaster] getName] eq "sg13g2_tiehi"} {
+            return $pin
+        }
+    }
+    return ""
+}
+
+# Cells from a clock pin up to its port, the nearest first, each as instance,
+# master and the enable tied high. The trace stops at the first input port or
+# at any cell that is not part of a clock tree.
+proc trace_up {iterm port} {
+    set cells {}
+    set closed {}
+    while {1} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return [list $cells $closed "stops at an unconnected pin"] }
+        set ports [lmap bterm [$net getBTerms] {
+            if {[$bterm getIoType] ne "INPUT"} continue
+            $bterm getName
+        }]
+        if {[llength $ports]} {
+            if {$ports ne $port} { return [list $cells $closed "reaches port [join $ports ", "] instead of $port"] }
+            return [list $cells $closed ""]
+        }
+        set drivers [lmap driver [$net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            set driver
+        }]
+        if {[llength $drivers] != 1} {
+            return [list $cells $closed "stops at net [plain [$net getName]] with [llength $drivers] drivers"]
+        }
+        set inst [[lindex $drivers 0] getInst]
+        set name [plain [$inst getName]]
+        set master [[$inst getMaster] getName]
+        if {[regexp $::gate_cells $master]} {
+            set open [tied_high $inst]
+            if {$open eq ""} { lappend closed $name }
+            lappend cells [list $inst $master $open]
+            set input CLK
+        } elseif {[regexp $::tree_cells $master]} {
+            lappend cells [list $inst $master ""]
+            set input A
+        } else {
+            return [list $cells $closed "passes $name ($master)"]
+        }
+        set iterm [$inst findITerm $input]
+        if {$iterm eq "NULL"} { return [list $cells $closed "stops at $name without pin $input"] }
+        if {[llength $cells] > $::max_trace} { return [list $cells $closed "does not reach $port in $::max_trace cells"] }
+    }
+}
+
+proc describe {cell} {
+    lassign $cell inst master open
+    set name [plain [$inst getName]]
+    if {$open eq ""} { return "$name ($master)" }
+    return "$name ($master, $open tied high)"
+}
+
+set heads {}
+foreach {pattern port count} $free_sinks {
+    if {[$block findBTerm $port] eq "NULL"} {
+        lappend free_faults "free sink port $port not found"
+        continue
+    }
+    set flops {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![string match $pattern [plain [$inst getName]]] || ![$master isSequential]} continue
+        if {[regexp $tree_cells [$master getName]] || [$inst findITerm CLK] eq "NULL"} continue
+        lappend flops $inst
+    }
+    if {[llength $flops] != $count} {
+        lappend free_faults "free sink $pattern matches [llength $flops] flip-flops, $count expected"
+    }
+
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops] {
+        set name [plain [$inst getName]]
+        lassign [trace_up [$inst findITerm CLK] $port] cells closed problem
+        set buffers [llength [lsearch -all -index 1 -regexp $cells {^sg13g2_buf}]]
+        set delays [llength [lmap cell $cells {
+            if {![regexp {^(delaybuf|clkdelay)_} [[lindex $cell 0] getName]]} continue
+            set cell
+        }]]
+        set inverters [llength [lsearch -all -index 1 -regexp $cells {^sg13g2_inv}]]
+        set gates [lmap cell $cells {
+            if {![regexp $gate_cells [lindex $cell 1]]} continue
+            describe $cell
+        }]
+        if {$problem ne ""} {
+            set route "trace $problem"
+        } elseif {[llength $cells]} {
+            set route "from [plain [[lindex $cells end 0] getName]] to [plain [[lindex $cells 0 0] getName]]"
+        } else {
+            set route "directly on the port"
+        }
+        puts [format "free sink %s on %s: %d cells, %d buffers (%d delay cells), %d inverters, gates %s, %s" \
+            $name $port [llength $cells] $buffers $delays $inverters \
+            [expr {[llength $gates] ? [join $gates ", "] : "none"}] $route]
+        foreach gate $closed { lappend free_faults "free sink $name behind gate $gate" }
+        if {$problem ne ""} {
+            lappend free_faults "free sink $name $problem"
+        } elseif {[llength $cells] && [llength $closed] == 0} {
+            dict set heads $port [lindex $cells end] 1
+        }
+    }
+}
+
+# The free branch is what the port drives ahead of the root gate.
+foreach port [lsort -unique [lmap {pattern port count} $free_sinks {set port}]] {
+    if {![dict exists $heads $port]} {
+        puts "free branch of $port: no free sink reaches the port through a clock tree cell"
+        continue
+    }
+    foreach head [dict keys [dict get $heads $port]] {
+        set inst [lindex $head 0]
+        set output [lindex [lmap iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set iterm
+        }] 0]
+        lassign [tree_below [$output getNet]] nets loads
+        set delays 0
+        foreach net [dict values $nets] {
+            set driver [$net getFirstOutput]
+            if {$driver ne "NULL" && [regexp {^(delaybuf|clkdelay)_} [[$driver getInst] getName]]} { incr delays }
+        }
+        puts [format "free branch of %s: %s on the port, %d sinks, %d delay cells" \
+            $port [describe $head] [dict size $loads] $delays]
+    }
+}
 
 # ARRIVALS
 # Every flip-flop of the kit and the SRAM capture on the rising clock edge, so
@@ -176,35 +375,6 @@ foreach name $info_clocks {
 
 # BRANCHES
 # The figures below are for information and take no part in the verdict.
-# A tree is followed through buffers, inverters and clock gates, and every
-# other load ends it. Pin names are kept without escapes to match the timer.
-set tree_cells {^sg13g2_(buf|inv|slgcp|lgcp)}
-set block [ord::get_db_block]
-
-proc plain {name} { string map {\\ ""} $name }
-
-proc tree_below {net} {
-    set nets {}
-    set loads {}
-    set queue [list $net]
-    while {[llength $queue]} {
-        set queue [lassign $queue net]
-        if {[dict exists $nets [$net getName]]} continue
-        dict set nets [$net getName] $net
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {[regexp $::tree_cells [[$inst getMaster] getName]]} {
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
-                }
-            } else {
-                dict set loads "[plain [$inst getName]]/[[$iterm getMTerm] getName]" $iterm
-            }
-        }
-    }
-    return [list $nets $loads]
-}
 
 proc pin_arrival {clock name} {
     set pin [get_pins -quiet $name]
@@ -281,8 +451,8 @@ puts "branch SRAM A_CLK pins behind the root gate: $gated_srams of [llength $sra
 
 foreach {label sink} [list latest [lindex $arrivals end] earliest [lindex $arrivals 0]] {
     set cells [path_cells [lindex $sink 0]]
-    set delays [llength [lsearch -all -glob $cells delaybuf_*]]
-    puts [format "delay buffers on the %s sink's path: %d of %d cells (%s)" $label $delays [llength $cells] [lindex $sink 0]]
+    set delays [llength [lsearch -all -regexp $cells {^(delaybuf|clkdelay)_}]]
+    puts [format "delay cells on the %s sink's path: %d of %d cells (%s)" $label $delays [llength $cells] [lindex $sink 0]]
 }
 
 # CLOCK TRANSITION
@@ -325,7 +495,8 @@ set misses {}
 if {$high > $insertion_limit} { lappend misses [format "insertion over %.1f ns" $insertion_limit] }
 if {$skew > $skew_limit} { lappend misses [format "skew over %.1f ns" $skew_limit] }
 set note [expr {$spef eq "none" ? " (placement estimate)" : ""}]
-if {[llength $misses]} {
-    fail "$figure, [join $misses " and "]$note"
-}
+set faults {}
+if {[llength $misses]} { lappend faults "$figure, [join $misses " and "]$note" }
+foreach fault [concat $faults $free_faults] { puts "FAIL clock_tree $fault" }
+if {[llength $faults] || [llength $free_faults]} { exit 1 }
 puts [format "PASS clock_tree %s, limits %.1f and %.1f ns%s" $figure $insertion_limit $skew_limit $note]

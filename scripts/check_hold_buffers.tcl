@@ -29,7 +29,8 @@ if {$case ne ""} {
 
 # HOLD CELLS
 # Hold repair names its cells hold<N>. A delay cell counts wherever it came
-# from, because only hold repair may use one.
+# from, so the clock tree's delay cells are counted too and the figure is an
+# upper bound.
 set cell_area 0.0
 set hold_count 0
 set hold_area 0.0
