@@ -21,10 +21,9 @@ set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -
 # CLOCK SLEW
 # Sign-off holds clock pins to 150 ps at the typical corner. A tree buffer
 # that gives any of its sinks more than 0.2 ns at the slow corner (about
-# 130 ps typical) drives a long wire, and is swapped for the strongest clock
-# buffer of the tree.
+# 130 ps typical) drives more than its size allows. It goes one size up, or
+# two where the transition is half as much again over the bound.
 set clock_sink_slew 0.20  ;# ns
-set strong [[ord::get_db] findMaster $clock_root_buffer]
 set resized {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -32,7 +31,8 @@ foreach net [$block getNets] {
     if {$driver eq "NULL"} continue
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {![string match sg13g2_buf_* $master] || $master eq [$strong getName]} continue
+    set size [lsearch $clock_sizes $master]
+    if {$size < 0 || $size == [llength $clock_sizes] - 1} continue
     set worst 0.0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
@@ -40,15 +40,21 @@ foreach net [$block getNets] {
         set worst [expr {max($worst, [get_property $pin slew_max])}]
     }
     if {$worst <= $clock_sink_slew} continue
-    puts [format "%s: %.3f ns at the slow corner, %s becomes %s" [$net getName] $worst [$inst getName] [$strong getName]]
-    lappend resized $inst
+    set steps [expr {$worst > 1.5 * $clock_sink_slew ? 2 : 1}]
+    set larger [lindex $clock_sizes [expr {min($size + $steps, [llength $clock_sizes] - 1)}]]
+    puts [format "%s: %.3f ns at the slow corner, %s becomes %s" [$net getName] $worst [$inst getName] $larger]
+    lappend resized [list $inst $larger]
 }
 
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-foreach inst $resized { $inst swapMaster $strong }
+foreach entry $resized {
+    lassign $entry inst larger
+    $inst swapMaster [[ord::get_db] findMaster $larger]
+}
+set resized [lmap entry $resized { lindex $entry 0 }]
 
 # LEGALIZATION
 set skip {}
@@ -90,7 +96,7 @@ if {[file exists $stage_dir/drc.rpt]} {
     set violations [regexp -all -line {^violation type} [exec cat $stage_dir/drc.rpt]]
 }
 set report [open $stage_dir/clockslew.rpt w]
-puts $report "clock buffers swapped for [$strong getName]: [llength $resized]"
+puts $report "clock buffers made larger: [llength $resized]"
 puts $report "rerouted nets: [dict size $rerouted]"
 puts $report "detailed route violations: $violations"
 puts $report "nets breaking an antenna rule: $antenna_nets"

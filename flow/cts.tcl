@@ -102,7 +102,7 @@ proc clock_fanout {net} {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[string match sg13g2_buf* $master] || [string match sg13g2_slgcp* $master]} {
+        if {[regexp {^sg13g2_(buf|dlygate|slgcp)} $master]} {
             dict set found [$inst getName] cell
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -154,6 +154,64 @@ foreach iterm [$gated_net getITerms] {
     [$iterm getInst] setLocation $x $gate_y
     incr x $step
 }
+detailed_placement
+
+# BUFFER SIZES
+# The builder puts buf_16 on every level and on leaves of four sinks. The
+# leaves, which hold most of the tree's buffers, take the smallest size that
+# keeps the transition at their sinks under a bound at the slow corner. The
+# levels above keep their size, since each level that slows adds to the
+# insertion delay and to the skew. Flip-flop clock pin energy is flat up to
+# 0.3 ns of transition.
+set clock_slew_bound 0.10  ;# ns, slow corner, placement estimate
+set clock_sized_levels 1
+
+proc load_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [sta::find_pin [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+proc tree_height {inst} {
+    set height 0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {![string match sg13g2_buf* [[$load getMaster] getName]]} { return 0 }
+        set height [expr {max($height, 1 + [tree_height $load])}]
+    }
+    return $height
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set levels {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set height [tree_height $inst]
+    if {$height < $clock_sized_levels} { dict lappend levels $height $inst }
+}
+set size_changes {}
+foreach height [lsort -integer [dict keys $levels]] {
+    foreach inst [dict get $levels $height] {
+        set master [[$inst getMaster] getName]
+        set size [lsearch $clock_sizes $master]
+        if {$size <= 0} continue
+        set net [[$inst findITerm X] getNet]
+        foreach candidate [lrange $clock_sizes 0 [expr {$size - 1}]] {
+            replace_cell [$inst getName] $candidate
+            if {[load_slew $net] <= $clock_slew_bound} break
+            replace_cell [$inst getName] $master
+        }
+        set now [[$inst getMaster] getName]
+        if {$now ne $master} { dict lappend size_changes "level $height: $master to $now" [$inst getName] }
+    }
+}
+dict for {change names} $size_changes { puts "buffer sizes, [llength $names] $change" }
 detailed_placement
 
 # DELAY CHAINS
@@ -222,6 +280,133 @@ for {set round 0} {$round < 5} {incr round} {
     remove_buffers {*}$removed
     detailed_placement
 }
+
+# DELAY CELLS
+# A buf_16 in a delay chain draws about as much power as a tree buffer for
+# 0.1 ns of delay. Every chain that is left, on both clocks, is measured and
+# made again from the kit's delay cells, spread along the chain's old path
+# and ending on a small buffer that gives the loads a sharp edge. A second
+# pass scales each chain by what the first one measured.
+# delay in a chain at the slow corner (ns), largest first, then the end buffer
+set delay_cells {sg13g2_dlygate4sd3_1 0.62 sg13g2_dlygate4sd1_1 0.26 sg13g2_buf_2 0.12}
+proc any_delay {inst} { string match delaybuf_* [$inst getName] }
+
+proc delay_links {head} {
+    set chain [list $head]
+    while {[set next [single_load [lindex $chain end]]] ne "" && [any_delay $next]} {
+        lappend chain $next
+    }
+    return $chain
+}
+
+proc arrival {pin clock} {
+    set vertex [lindex [[get_pins $pin] vertices] 0]
+    expr {[dict get [::clock_arrival::at_vertex $vertex rise] $clock slow] * 1e9}
+}
+
+proc delay_masters {delay} {
+    set masters {}
+    set delay [expr {$delay - [lindex $::delay_cells end]}]
+    foreach {master step} [lrange $::delay_cells 0 end-2] {
+        while {$delay >= 0.75 * $step} {
+            lappend masters $master
+            set delay [expr {$delay - $step}]
+        }
+    }
+    lappend masters [lindex $::delay_cells end-1]
+    return $masters
+}
+
+proc build_chain {name input loads masters from to} {
+    set block [ord::get_db_block]
+    lassign $from from_x from_y
+    lassign $to to_x to_y
+    set count [llength $masters]
+    set net $input
+    set cells {}
+    for {set index 0} {$index < $count} {incr index} {
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $masters $index]] ${name}_$index]
+        set output [odb::dbNet_create $block ${name}_${index}_net]
+        $output setSigType CLOCK
+        [$inst findITerm A] connect $net
+        [$inst findITerm X] connect $output
+        set share [expr {$count > 1 ? double($index) / ($count - 1) : 1.0}]
+        $inst setLocation [expr {round($from_x + $share * ($to_x - $from_x))}] [expr {round($from_y + $share * ($to_y - $from_y))}]
+        $inst setPlacementStatus PLACED
+        lappend cells $inst
+        set net $output
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    return $cells
+}
+
+proc chain_loads {tail} {
+    set loads {}
+    foreach iterm [[[$tail findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    return $loads
+}
+
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set chains {}
+foreach inst [$block getInsts] {
+    if {![any_delay $inst]} continue
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [any_delay [$driver getInst]]} continue
+    set links [delay_links $inst]
+    set tail [lindex $links end]
+    regexp {_(pix_clk|apb_clk)$} [$inst getName] -> clock
+    set delay [expr {[arrival [$tail getName]/X $clock] - [arrival [$inst getName]/A $clock]}]
+    lappend chains [list $links $clock $delay [$inst getLocation] [$tail getLocation] [chain_loads $tail]]
+}
+
+set old_links 0
+set rebuilt {}
+foreach entry $chains {
+    lassign $entry links clock delay from to loads
+    incr old_links [llength $links]
+    remove_buffers {*}[lmap link $links { $link getName }]
+}
+set index 0
+foreach entry $chains {
+    lassign $entry links clock delay from to loads
+    set input [[lindex $loads 0] getNet]
+    set masters [delay_masters $delay]
+    set cells [build_chain clkdelay_${index}_$clock $input $loads $masters $from $to]
+    lappend rebuilt [list clkdelay_${index}_$clock $clock $delay $masters $cells $from $to $loads]
+    incr index
+}
+global_connect
+detailed_placement
+
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set final_chains {}
+set new_cells 0
+set errors {}
+foreach entry $rebuilt {
+    lassign $entry name clock delay masters cells from to loads
+    set measured [expr {[arrival [[lindex $cells end] getName]/X $clock] - [arrival [[lindex $cells 0] getName]/A $clock]}]
+    set nominal 0.0
+    foreach master $masters { set nominal [expr {$nominal + [dict get $::delay_cells $master]}] }
+    set scaled [delay_masters [expr {$delay * $nominal / $measured}]]
+    if {$scaled ne $masters} {
+        remove_buffers {*}[lmap cell $cells { $cell getName }]
+        set input [[lindex $loads 0] getNet]
+        set cells [build_chain ${name}r $input $loads $scaled $from $to]
+        set masters $scaled
+    }
+    incr new_cells [llength $cells]
+    lappend errors [format "%.3f" [expr {$measured - $delay}]]
+}
+global_connect
+detailed_placement
+puts "delay cells: [llength $chains] chains of $old_links buf_16 rebuilt with $new_cells cells; first-pass errors (ns): $errors"
 
 # CLOCK FANOUT
 # Small gated trees can end in one buffer that drives every sink, past the
