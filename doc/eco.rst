@@ -35,6 +35,10 @@ What is frozen
 
 - The clock tree: every clock net is dont_touch, and no cell that drives a
   clock net may be resized. The stage fails if one is.
+- Clock wires: every clock net keeps the base's wires, with the same shapes,
+  layers and vias. A clock net that the stage had to route would be guided
+  on Metal4 and Metal5 as in the base, but none is expected, since no clock
+  net may sit on a changed cell.
 - Registers, clock gates and SRAMs keep their masters, because a resized sink
   would move its clock pin and reroute a clock net. Their data pins can still
   be buffered.
@@ -77,13 +81,14 @@ round in one OpenROAD session:
 6. Unchanged cells are locked, ``detailed_placement`` legalizes the new and
    resized cells, and every signal net on a changed cell loses its wires.
 7. The incremental global route ends, the changed nets are routed in detail,
-   and up to three rounds of antenna repair follow, each routed again.
+   and up to three rounds of antenna repair follow, each routed again. The
+   clock nets are held through every detailed route, as described below.
 8. Fill and global connections are added, the outputs are written and both
    corners are extracted as in the final stage.
 
 The stage fails when added plus resized instances exceed the cap, when a
-base cell is removed or an unchanged one moves, or when a clock cell or
-clock net is touched.
+base cell is removed or an unchanged one moves, when a clock cell or clock
+net is touched, or when the detailed router changed a held clock net.
 ``eco.rpt`` holds the figures before and after: pins and nets over the
 limit, hold endpoints with negative slack under the ECO's uncertainty, and
 setup and hold by corner. ``changed_cells.txt`` lists every added, resized
@@ -92,6 +97,40 @@ and moved cell.
 The functional mode alone is repaired. Its hold checks include the scan
 data pins, and the shift mode's hold paths are the same at the fast corner,
 so sign-off times both modes and the stage times one.
+
+Holding the clock wires
+-----------------------
+
+dont_touch keeps the repairs off a clock net, but the detailed router still
+rips up and moves clock wires next to the nets that it reroutes, and wire
+type FIXED does not stop it either. The stage therefore holds the clock nets
+in the database while the router runs:
+
+- Before the first detailed route, every routed clock net has its own wire
+  detached and is marked special, which the router does not route. Its vias
+  are copied as special wires and its segments and patches as obstructions,
+  so the router keeps its spacing to them. Segments are not kept as special
+  wires, because the router reads a special rectangle as a path and extends
+  it by half its width at both ends. That phantom end sits 0.1 um closer to
+  its neighbours than the real wire. A trial on release 1.0's base with
+  special segments, stopped after seven router iterations, kept 22 Metal2
+  spacing markers against signal wires that the base already had there.
+- The route guides of the held nets are dropped, because the router rejects
+  the guides of a special net as unconnected (DRT-0218). The ECO database
+  therefore holds no guides for clock nets.
+- The router crashes at its end, in writing pin access points, when special
+  nets meet access points stored by an earlier route. Every stored access
+  point is removed before each detailed route of the stage and computed
+  again by the router.
+- After the last antenna round, each held net must still have no wire of its
+  own and exactly the vias that it was given, otherwise the stage fails. The
+  obstructions and special wires are then removed, the special mark is
+  cleared and the detached wire is attached again.
+
+The attached wire is the base's own object, so its shapes come back as the
+base has them, and the final antenna check and the extraction see them.
+Sign-off's frozen clock-tree check compares cells and connections only, so
+the wires are compared by the own check eco-clock-wires (see below).
 
 Running it
 ----------
@@ -133,10 +172,47 @@ eco-share          added plus resized instances are within the  twice the cap of
                    cap
 eco-idle-power     idle power is at most 15% of the workload's  the base's idle window inside
                                                                 the workload
+eco-clock-wires    every clock net of the base DEF and of the   one Metal4 segment of
+                   ECO DEF is in both, with the same wires      clknet_0__22402_ moved by one
+                                                                track
+eco-clock-tree     pix_clk insertion is at most 3.0 ns and      a delayed flip-flop that
+                   skew at most 0.6 ns, with the ECO's SPEF     breaks the insertion limit
 ================== ============================================ ==============================
 
-The scan-shift, hold-buffer and idle-power checks are the base's own,
-pointed at the ECO's netlist, database and SPEF.
+The scan-shift, hold-buffer, idle-power and clock-tree checks are the base's
+own, pointed at the ECO's netlist, database and SPEF.
+
+The clock-wire check (``scripts/check_clock_wires.py``) reads the NETS and
+SPECIALNETS sections of both DEF files and takes every net of USE CLOCK in
+either. Each net's wiring is cut into single segments, vias and patches on
+absolute coordinates, so the same shapes written in another order compare
+equal. It prints one line for every changed or missing net and fails on
+any of them, and on a file that it cannot parse or whose net count does not
+match its section header. A clock net left special by the stage would be
+written in SPECIALNETS and fail the check as well. Its bad case edits the
+ECO DEF, so it is only recognised on an ECO that passes. On an ECO with
+changed clock nets of its own, the bad case fails for another reason.
+
+Known weakness of release 1.0
+-----------------------------
+
+Release 1.0's ECO revision changed the wires of 8 clock nets, from 3 to 14
+of the base's shapes each, although their cells and connections stayed the
+base's:
+
+- clknet_1_0_0__22434_, clknet_3_1__leaf__22438_
+- clknet_leaf_19__22433_, clknet_leaf_20__22433_
+- clknet_leaf_439_pix_clk_gated_regs, clknet_leaf_4_pix_clk_gated
+- delaynet_25_pix_clk, delaynet_27_pix_clk
+
+Its stage had only made the clock nets dont_touch, and it guided clock nets
+on every routing layer. Sign-off passed, because its clock-tree check does
+not compare wires. The worst clock pin slew at the typical corner, on the
+CLK pin of the read register u_linebuf.g_slot[0].g_bank[1].u_sram.read_q,
+moved from 145.2 ps to 135.9 ps in the sign-off of runs record 11. That
+pin's net (clknet_7_96_0_pix_clk_gated_regs) is not among the 8, so the
+change came through the wires next to it. The clock-wire check fails on
+that revision and lists these 8 nets.
 
 How sign-off judges the grade
 -----------------------------

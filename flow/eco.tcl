@@ -35,7 +35,7 @@ set ::clock_tree_built 1
 read_sdc $eco_sdc
 set_dont_use $dont_use
 set_wire_parasitics
-set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
 
 # FIGURES
 set report [open $stage_dir/eco.rpt w]
@@ -297,8 +297,73 @@ foreach net [dict keys $rerouted] {
 puts "rerouted: [dict size $rerouted] nets"
 global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
 
+# HELD CLOCK WIRES
+# The detailed router rips up and moves clock wires next to the rerouted
+# nets, whether they are dont_touch or FIXED. Every routed clock net is
+# therefore special while the router runs, and its own wire is detached and
+# attached again afterwards. Its vias are kept as special wires, and its
+# segments and patches as obstructions, because the router reads a special
+# rectangle as a path and extends it by half its width at both ends. Its route
+# guides are dropped, since the router rejects the guides of a special net as
+# unconnected (DRT-0218).
+set held {}
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set piece [odb::dbWirePathShape]
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set swire [odb::dbSWire_create $net ROUTED]
+    set vias 0
+    set obstructions {}
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $piece]} {
+            set shape [$piece cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
+                incr vias
+            } else {
+                lappend obstructions [odb::dbObstruction_create $block [$shape getTechLayer] \
+                    [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+
+    # The path iterator skips the router's patches, and getRect is not
+    # wrapped for Tcl, so each patch is read from the wire's data: the RECT
+    # entry holds the first offset and the next three entries the others.
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode != $odb::dbWireDecoder_RECT} continue
+        lassign [$decoder getPoint] x y
+        set id [$decoder getJunctionId]
+        lassign [lmap offset {0 1 2 3} { $wire getData [expr {$id + $offset}] }] left bottom right top
+        lappend obstructions [odb::dbObstruction_create $block [$decoder getLayer] \
+            [expr {$x + $left}] [expr {$y + $bottom}] [expr {$x + $right}] [expr {$y + $top}]]
+    }
+    $wire detach
+    $net clearGuides
+    $net setSpecial
+    dict set held $net [list $wire $vias $obstructions]
+}
+puts "held: [dict size $held] clock nets"
+
+# The router crashes writing the access points of special nets' pins when
+# the database still holds access points of an earlier route
+# (dbITerm::setAccessPoint), so they are removed before every route and
+# computed again.
+proc route_held {} {
+    foreach point [[ord::get_db_block] getAccessPoints] { odb::dbAccessPoint_destroy $point }
+    detailed_route -output_drc $::stage_dir/drc.rpt -verbose 1
+}
+
 # DETAILED ROUTE
-detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+route_held
 
 # ANTENNAS
 # Diodes for what the rerouted wires break, with every other cell locked
@@ -307,7 +372,23 @@ for {set round 0} {$round < $antenna_iterations} {incr round} {
     set locked [lock_cells {}]
     repair_antennas $diode_cell -iterations 1
     release_cells $locked
-    detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+    route_held
+}
+
+# CLOCK WIRES BACK
+# A held net that came back with a wire of its own or with other special
+# wires was routed, and its base shapes would no longer be the only ones.
+dict for {net saved} $held {
+    lassign $saved wire vias obstructions
+    set swires [$net getSWires]
+    if {![$net isSpecial] || [$net getWire] ne "NULL" || [llength $swires] != 1
+        || [llength [[lindex $swires 0] getWires]] != $vias} {
+        fail "the detailed router changed the held clock net [$net getName]"
+    }
+    foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
+    $net destroySWires
+    $net clearSpecial
+    $wire attach $net
 }
 set antenna_nets [check_antennas -report_file $stage_dir/antenna.rpt]
 set drc_violations 0
@@ -342,6 +423,7 @@ puts $report [format "resized and moved   %5d" [llength $legalized]]
 puts $report [format "moved unchanged     %5d" [llength $moved]]
 puts $report [format "removed             %5d" [llength $removed]]
 puts $report [format "rerouted nets       %5d" [dict size $rerouted]]
+puts $report [format "held clock nets     %5d" [dict size $held]]
 puts $report [format "router violations   %5d" $drc_violations]
 puts $report [format "antenna nets        %5d" $antenna_nets]
 set file [open $stage_dir/changed_cells.txt w]

@@ -8,9 +8,11 @@ ECO_SDC := constraints/pds_eco_func.sdc constraints/pds_eco_shift.sdc constraint
 
 ECO_SCAN_ORDER_CASE := tests/cases/eco_scan_order_swap.sed
 ECO_SHARE_CASE := tests/cases/eco_share_flood.tcl
+ECO_CLOCK_WIRES_CASE := tests/cases/clock_wires_trunk_shifted.sed
 
 ECO_CHECKS := eco-scan-order eco-scan-order-bad eco-scan-shift eco-scan-shift-bad \
-	eco-hold-buffers eco-hold-buffers-bad eco-share eco-share-bad eco-idle-power eco-idle-power-bad
+	eco-hold-buffers eco-hold-buffers-bad eco-share eco-share-bad eco-idle-power eco-idle-power-bad \
+	eco-clock-wires eco-clock-wires-bad eco-clock-tree eco-clock-tree-bad
 
 .PHONY: eco signoff-eco eco-checks $(ECO_CHECKS)
 
@@ -93,6 +95,12 @@ eco-idle-power:
 eco-idle-power-bad:
 	@$(MAKE) --no-print-directory idle-power-bad $(ECO_POWER_VARS)
 
+eco-clock-tree:
+	@$(MAKE) --no-print-directory check-clock-tree $(ECO_LAYOUT_VARS)
+
+eco-clock-tree-bad:
+	@$(MAKE) --no-print-directory check-clock-tree-bad $(ECO_LAYOUT_VARS)
+
 # SHARE OF CHANGED INSTANCES
 ECO_SHARE = BASE_ODB=$(ECO_BASE)/pds_final.odb ECO_ODB=$(ECO_DIR)/pds_eco.odb \
 	timeout $(ECO_TIMEOUT) openroad -no_init -no_splash -exit -threads 1 scripts/check_eco_share.tcl
@@ -112,6 +120,29 @@ eco-share-bad: $(ECO_SHARE_CASE)
 		&& grep -q '^FAIL eco_share .*over the cap$$' $(ECO_CHECKS_DIR)/eco_share_bad.log \
 		|| { echo "eco_share failed for another reason"; exit 1; }
 	@echo "eco_share rejected $< as expected"
+
+# CLOCK WIRES
+ECO_CLOCK_WIRES = python3 scripts/check_clock_wires.py $(ECO_BASE)/pds_final.def $(ECO_DIR)/pds_eco.def
+
+eco-clock-wires:
+	@mkdir -p $(ECO_CHECKS_DIR)
+	@$(ECO_CLOCK_WIRES) > $(ECO_CHECKS_DIR)/clock_wires.log 2>&1; status=$$?; \
+		cat $(ECO_CHECKS_DIR)/clock_wires.log; exit $$status
+
+# The edit moves one Metal4 segment of the clock net clknet_0__22402_ by one
+# track, so that net alone must differ from the base.
+eco-clock-wires-bad: $(ECO_CLOCK_WIRES_CASE)
+	@mkdir -p $(ECO_CHECKS_DIR)
+	@if $(ECO_CLOCK_WIRES) --case $< --work $(ECO_CHECKS_DIR)/clock_wires_bad > $(ECO_CHECKS_DIR)/clock_wires_bad.log 2>&1; then \
+		cat $(ECO_CHECKS_DIR)/clock_wires_bad.log; echo "clock_wires passed a moved clock wire"; exit 1; fi
+	@grep -E '^(case|changed|missing|FAIL)' $(ECO_CHECKS_DIR)/clock_wires_bad.log
+	@grep -q '^case: ' $(ECO_CHECKS_DIR)/clock_wires_bad.log \
+		&& grep -q '^changed clknet_0__22402_: 1 shapes only in the base (1 wire Metal4), 1 only in the ECO (1 wire Metal4)$$' \
+			$(ECO_CHECKS_DIR)/clock_wires_bad.log \
+		&& grep -q '^FAIL clock_wires 1 of [0-9]* clock nets differ from the base: clknet_0__22402_$$' \
+			$(ECO_CHECKS_DIR)/clock_wires_bad.log \
+		|| { echo "clock_wires failed for another reason"; exit 1; }
+	@echo "clock_wires rejected $< as expected"
 
 # ALL ECO CHECKS
 # Every check runs even after a failure. A bad case passes when its check

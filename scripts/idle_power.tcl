@@ -1,6 +1,9 @@
 source flow/config.tcl
 
 # DATABASE AND TYPICAL LIBRARIES
+# Power reads sign-off's cell views. The simulation models of the cells are
+# built from the kit's copy, whose functions are written with '!' where the
+# flow platform's use a trailing quote.
 read_db $::env(POWER_ODB)
 puts "INSTANCES [llength [[ord::get_db_block] getInsts]]"
 read_liberty $cell_views/sg13g2_stdcell_typ_1p20V_25C.lib
