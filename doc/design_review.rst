@@ -116,3 +116,81 @@ review of the plan added S1 and S2.
        and the root gate stays open for the whole active frame.
      - ``test=blanking`` (200 and 37 cycles of horizontal blanking, longer
        than the pipeline drain), with exact output cycles
+
+Release 1.1 plan
+----------------
+
+The plan of release 1.1, a power recovery of the base on the same RTL,
+outline and bench, was reviewed against the power breakdown of release 1.0.
+Findings T1 to T6 follow. Where the covering run has not been made yet, the
+row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - T1
+     - high
+     - Tapping the ungated flip-flops behind the root gate would close their
+       clock with the gate, so clk_en_q never sets again and the block stays
+       asleep or in reset. Scan shift forces every gate open and hides it.
+     - The free clock is taken ahead of the root gate (the pin buffer beside
+       it), and the own clock tree check traces clk_en_q and both reset
+       synchronizers to their port through no gate that can close.
+     - ``make check-clock-tree`` and its bad case
+       ``check-clock-tree-gated-bad`` (clk_en_q moved behind the root gate),
+       run on release 1.0; on run p11b every free sink reaches its port
+       through no gate (runs record 14)
+   * - T2
+     - medium
+     - Targets set from totals alone would aim at the wrong cells. Most of
+       the clock network's power is in leaves and delay chains, not in the
+       root or the trunk.
+     - Targets derived from the breakdown by kind, unit and branch.
+     - runs record 13 (``make power-breakdown`` on release 1.0)
+   * - T3
+     - medium
+     - The tree stage reads insertion 0.3 to 0.44 ns earlier than the
+       extracted database (2.492 against 2.931 ns in release 1.0), so a
+       tree that meets 2.8 ns there misses it after routing.
+     - Trees are judged against the target less the measured offset.
+     - runs record 10 (1.0's offset); runs record 14 (trees at the tree
+       stage). On run p11b the extracted tree read 0.21 ns later at its
+       latest sink than the tree stage (runs record 14).
+   * - T4
+     - medium
+     - A setup margin that also carries the flow's correlation error with
+       sign-off, and slew margins taken from setup, would repair paths and
+       nets that sign-off does not need repaired.
+     - The correlation error was the cell Liberty revision, now the same as
+       sign-off's, so the setup margin carries none; the slew margins stay
+       set from the measured ratio of estimated to extracted slew.
+     - runs record 14 (the 1.0 worst path timed with both Liberty copies);
+       runs records 08 and 09 (slew ratios)
+   * - T5
+     - medium
+     - The release's record check holds its figures within 2% of
+       runs/signoff.csv, and sign-off refuses ``--release`` with
+       ``--record``, so a release run on a commit whose csv came from
+       another database fails.
+     - One ``make signoff`` from an empty build folder after the last
+       change records the csv, which is committed, and ``make release`` runs
+       on that commit.
+     - not run yet for release 1.1
+   * - T6
+     - medium
+     - Release 1.0's ECO revision changed the wires of 8 clock nets against
+       the base. dont_touch keeps repairs off a net but not the router, and
+       sign-off's frozen clock tree compares cells and connections only.
+     - The ECO keeps every clock net's wires as the base has them, and an
+       own check compares the clock nets' wires of both DEF files net by
+       net.
+     - ``make eco-clock-wires``: on release 1.0's base and ECO it fails and
+       lists the 8 nets, and on the new ECO stage run on 1.0's base it
+       passes on 1,409 clock nets; ``eco-clock-wires-bad`` moves one
+       segment by a track. The ECO of release 1.1 is not run yet

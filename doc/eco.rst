@@ -175,8 +175,8 @@ eco-idle-power     idle power is at most 15% of the workload's  the base's idle 
 eco-clock-wires    every clock net of the base DEF and of the   one Metal4 segment of
                    ECO DEF is in both, with the same wires      clknet_0__22402_ moved by one
                                                                 track
-eco-clock-tree     pix_clk insertion is at most 3.0 ns and      a delayed flip-flop that
-                   skew at most 0.6 ns, with the ECO's SPEF     breaks the insertion limit
+eco-clock-tree     pix_clk insertion is at most 2.8 ns and      a delayed flip-flop that
+                   skew at most 0.5 ns, with the ECO's SPEF     breaks the insertion limit
 ================== ============================================ ==============================
 
 The scan-shift, hold-buffer, idle-power and clock-tree checks are the base's

@@ -203,3 +203,27 @@ layout. A dash is a figure that the run did not measure.
      - 41,264 / 41,390
      - 714,678 / 716,570
      - 2099 x 1312
+   * - :doc:`13-power-breakdown` (analysis of record 12's databases)
+     - 293c4ba
+     - 1
+     - no flow run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 38,354 counted with power
+     - -
+     - 2099 x 1312
+   * - :doc:`14-power-recovery-first-pass` (run p11b, partial sign-off)
+     - 293c4ba
+     - 1
+     - final, partial sign-off (power, slack, clocks, electrical)
+     - -0.410
+     - -1.721
+     - -0.044 (slow) / -0.019 (fast)
+     - 0
+     - 0 router
+     - 40,231 without fill
+     - -
+     - 2099 x 1312

@@ -1,7 +1,8 @@
 # LIMITS
 set clock pix_clk
-set insertion_limit 3.0  ;# ns
-set skew_limit 0.6       ;# ns
+# release 1.1 targets; release 1.0 was held to 3.0 and 0.6 ns
+set insertion_limit 2.8  ;# ns
+set skew_limit 0.5       ;# ns
 set info_clocks {apb_clk}
 set corner slow
 set mode_sdc constraints/pds_func.sdc

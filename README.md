@@ -23,6 +23,18 @@ bit-identical to those of runs records 10 and 11 (commit 8134c1e), from which
 the figures below come; record 12 compares them. The ECO revision is a hold
 and transition ECO on that routed database for the extended-life grade.
 
+Release 1.0 is rebuilt from its commit with `git checkout 5447f3c` and
+`make release THREADS=8` in a clean clone (about three and a half hours).
+
+**Release 1.1 is in progress and not signed off.** It is a power recovery
+of the base on the same RTL, outline, pins and bench, with the ECO applied
+again on the new base. Its targets are 55.0 mW on the workload and 15.0 mW
+of clock network power at the typical corner (goals in both sign-off
+configurations), pix_clk insertion at most 2.8 ns and skew at most 0.5 ns.
+What has landed so far, with the flow's own figures in runs records 13 and
+14, is listed under "What is closed and open". Until it is signed off,
+everything in the tables below is release 1.0's.
+
 ## Targets and results
 
 Figures of the base revision come from `make signoff` at commit 8134c1e
@@ -43,7 +55,7 @@ and fast (1.32 V, -40 C) corners with 5% derates.
 | size | about 31,000 cells (estimate), HIDDEN 1 to 3 | 29,075 synthesized, 41,264 placed at HIDDEN 1 | [10](runs/10-clock-slew-and-signoff.rst) |
 | outline | width 1.6 times height, die area 2,695,000 to 2,775,000 um2 | 2,098.56 x 1,311.66 um (1.5999:1), 2,752,597 um2 | [10](runs/10-clock-slew-and-signoff.rst) |
 | utilization | 53% | 52.6% at the floorplan; 57.9% after the tree, repair and diodes (information) | own check, [10](runs/10-clock-slew-and-signoff.rst) |
-| insertion delay, skew | 3.0 ns, 0.6 ns | 2.370 to 2.931 ns, skew 0.561 ns (slow corner, extracted) | own check, [10](runs/10-clock-slew-and-signoff.rst) |
+| insertion delay, skew | 3.0 ns, 0.6 ns (release 1.0) | 2.370 to 2.931 ns, skew 0.561 ns (slow corner, extracted) | own check, [10](runs/10-clock-slew-and-signoff.rst) |
 | clock pin slew | 150 ps (typical) | 145.2 ps | [10](runs/10-clock-slew-and-signoff.rst) |
 | hold buffers | under 8% of cell area | 696 cells, 11,345 um2, 1.59% | own check, [10](runs/10-clock-slew-and-signoff.rst) |
 | idle power | at most 15% of the workload's | 3.724 of 60.117 mW, 6.2% | own check, [10](runs/10-clock-slew-and-signoff.rst) |
@@ -93,16 +105,54 @@ extracted parasitics, the base revision's sign-off (every check of
 summaries of both revisions (runs/timing-base.rst, runs/timing-eco.rst),
 and release 1.0 (commit 5447f3c, runs record 12).
 
-Open: nothing on the pending list (signoff/pending is empty). Not checked:
-metal and Activ density, since the block carries no fill (left to the chip,
-doc/integration.rst, section Fill and density).
+Release 1.1 so far (not signed off). Landed: the power breakdown of 1.0
+(runs record 13, `make power-breakdown`); the flow timing with sign-off's
+cell Liberty; flow constraints that time no path that neither sign-off
+mode times; leaves sized from their loads and delay chains made of delay
+cells in the tree stage; the own clock tree check's proof that clk_en_q and
+both reset synchronizers stay ahead of every gate, and its release 1.1
+limits (2.8 ns, 0.5 ns); an ECO stage that keeps every clock net's wires as
+the base has them, with its own check (`make eco-clock-wires`, tried on
+1.0's base only, doc/eco.rst). One run (p11b, commit de95644, runs record
+14) reached the final stage, and a partial sign-off run on it gave:
+
+| figure (sign-off) | release 1.0, commit 5447f3c, record 12 | release 1.1 work, commit de95644, run p11b (partial) |
+|---|---|---|
+| power on the workload, typical | 59.32 mW | 52.77 mW (target 55.0) |
+| clock network power | 18.56 mW | 12.43 mW (target 15.0) |
+| setup, func, slow | +0.201 ns | -0.410 ns |
+| hold, fast | +0.064 ns | -0.019 ns (-0.044 ns at the slow corner) |
+| clock pin slew, typical | 145.2 ps | 190.0 ps (limit 150) |
+| pix_clk insertion, skew (own check, slow, extracted) | 2.931 ns, 0.561 ns | 2.924 ns, 0.721 ns (targets 2.8, 0.5) |
+| flow's final slack against sign-off's | 0.27 ns apart | equal (-0.410 ns, same endpoint) |
+
+Open: the rows of signoff/pending, all from run p11b (setup, hold, clock
+pin slew, transition and capacitance, insertion and skew). The ECO has not
+been run on the new base, no whole sign-off run of release 1.1 has been
+made, and no release 1.1 is named. Not checked: metal and Activ density,
+since the block carries no fill (left to the chip, doc/integration.rst,
+section Fill and density).
 
 Known weaknesses:
 
 - The clock pin slew at the typical corner passes by 4.8 ps, and the pix_clk
   insertion by 0.07 ns at the slow corner.
-- The own flow extraction reads setup about 0.3 ns worse than sign-off
-  (-0.129 against +0.201 ns), so the flow's own slack is not a sign-off figure.
+- Release 1.0's flow timed the cells with the kit's Liberty copy (revision
+  0.1.4), while sign-off times with the flow platform's copy (revision
+  0.1.3). On the 1.0 final database with sign-off's SPEF the two read the
+  worst path at -0.067 and +0.201 ns (runs record 14), which is the whole
+  gap that an earlier note put down to the flow's extraction. The flow now
+  reads sign-off's views.
+- Release 1.0's flow timed the reset pins through the scan_mode bypass
+  under the functional bound, a path that neither sign-off mode times, and
+  repaired it with sg13g2_buf_16. The flow constraints no longer do.
+- Release 1.0's ECO revision changed the wires of 8 clock nets against the
+  base (3 to 14 segments each, among them clknet_leaf_4_pix_clk_gated and
+  delaynet_25_pix_clk), found by comparing the two DEF files. dont_touch
+  keeps the repairs off a clock net but does not stop the detailed router
+  from rerouting it, and sign-off's frozen clock tree compares cells and
+  connections, not wires. The worst clock pin read 145.2 ps in the base and
+  135.9 ps in the ECO on an unchanged net.
 - The four-state reset simulation reads the RTL through a Yosys elaboration,
   since Icarus cannot read its unpacked array parameters, and the idle-power
   and scan-shift simulations have no delays.
