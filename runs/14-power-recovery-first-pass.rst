@@ -228,7 +228,11 @@ Not done or not checked
 - No whole sign-off run of release 1.1. Power, timing, clock and
   electrical figures come from the partial run above; lock, function,
   logic, layout, decks and the ECO configuration were not run.
-- The ECO stage was not run on the new base, and no own check but the
+- The ECO stage (commit 71a813b) was started on the final database of run
+  p11b and stopped before it ended. It held 1,330 clock nets, its repair
+  estimate read setup +0.271 ns and hold +0.031 ns at the fast corner, and
+  detailed routing still had 88 violations at the second optimization
+  iteration of a later route when it was stopped. No own check but the
   clock tree check ran on run p11b.
 - The insertion and skew targets of release 1.1 (2.8 ns, 0.5 ns) were not
   met by any tree above; the delay chains still need balancing that keeps
