@@ -46,6 +46,10 @@ foreach net [$block getNets] {
     lappend resized [list $inst $larger]
 }
 
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -56,9 +60,43 @@ foreach entry $resized {
 }
 set resized [lmap entry $resized { lindex $entry 0 }]
 
+# SIGNAL SLEW
+# The post-route stage reroutes the nets of the cells that it changes, and
+# some come back far longer than they were: on run p11b a capture
+# register's output net went from 0.093 to 0.328 pF when one of its loads was
+# resized, and read 2.16 ns at the slow corner, where the global route found
+# no room beside the SRAMs (runs record 15). Slew and capacitance are
+# repaired once more on the extracted wires, with the post-route margin.
+set signal_slew_margin 45
+proc slew_violations {} {
+    set path $::stage_dir/slew.tmp
+    report_check_types -max_slew -max_capacitance -violators -digits 3 > $path
+    set count [regexp -all -line {\(VIOLATED\)$} [exec cat $path]]
+    file delete $path
+    return $count
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} { set_dont_touch [get_nets [$net getName]] }
+}
+set_dont_use $dont_use
+set slew_before [slew_violations]
+report_check_types -max_slew -max_capacitance -violators -digits 3 > $stage_dir/electrical_before.rpt
+estimate_parasitics -placement
+read_spef -corner slow $stage_dir/pds_postroute_max.spef
+read_spef -corner fast $stage_dir/pds_postroute_min.spef
+repair_design -max_utilization $max_utilization -slew_margin $signal_slew_margin -cap_margin $signal_slew_margin
+
 # LEGALIZATION
+# Only new and resized cells may move.
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    }
+}
 set skip {}
-foreach inst $resized { dict set skip $inst 1 }
+foreach inst $changed { dict set skip $inst 1 }
 set locked {}
 foreach inst [$block getInsts] {
     if {[dict exists $skip $inst] || [$inst getPlacementStatus] ne "PLACED"} continue
@@ -71,7 +109,7 @@ check_placement -verbose
 
 # REROUTED NETS
 set rerouted {}
-foreach inst $resized {
+foreach inst $changed {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set rerouted $net 1 }
@@ -97,6 +135,8 @@ if {[file exists $stage_dir/drc.rpt]} {
 }
 set report [open $stage_dir/clockslew.rpt w]
 puts $report "clock buffers made larger: [llength $resized]"
+puts $report "slew and capacitance violations before: $slew_before"
+puts $report "cells changed, clock buffers included: [llength $changed]"
 puts $report "rerouted nets: [dict size $rerouted]"
 puts $report "detailed route violations: $violations"
 puts $report "nets breaking an antenna rule: $antenna_nets"

@@ -14,6 +14,17 @@ read_liberty -corner fast $macro_lib_fast
 # SETUP
 read_sdc $flow_sdc
 set_wire_parasitics
+# CLOCK WIRES
+# Estimated with the mean of Metal4 and Metal5, the clock sinks of run
+# p11b's final database read 0.175 ns earlier than extracted (standard
+# deviation 0.050 ns); with 1.3 times that capacitance, 0.015 ns (0.051 ns)
+# (runs record 15). The tree is built and balanced on that estimate.
+set clock_wire_capacitance 1.3
+foreach {corner factor} $corner_capacitance {
+    lassign $clock_wire_rc resistance capacitance
+    set_wire_rc -corner $corner -clock -resistance $resistance \
+        -capacitance [expr {$capacitance * $factor * $clock_wire_capacitance}]
+}
 set_routing_layers -signal [join $routing_layers -]
 set_dont_use $dont_use
 
@@ -156,6 +167,54 @@ foreach iterm [$gated_net getITerms] {
 }
 detailed_placement
 
+# CLOCK FANOUT
+# Small gated trees can end in one buffer that drives every sink, past the
+# kit's fanout limit of 8. Such a net gets a leaf buffer for each group of
+# sinks in order of x.
+set leaf_master [[ord::get_db] findMaster [lindex $clock_buffers end]]
+set split 0
+foreach net [$block getNets] {
+    if {[llength [$net getBTerms]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend loads [list $iterm $x $y]
+        }
+    }
+    set count [llength $loads]
+    if {$count <= $clock_cluster_size} continue
+    set groups [expr {($count + $clock_cluster_size - 1) / $clock_cluster_size}]
+    if {$groups > $clock_cluster_size} { fail "clock net [$net getName] has $count sinks" }
+    set loads [lsort -integer -index 1 $loads]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $loads [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]]
+        set name clkfan_${split}_$group
+        set buffer [odb::dbInst_create $block $leaf_master $name]
+        set leaf [odb::dbNet_create $block ${name}_net]
+        $leaf setSigType CLOCK
+        set sum_x 0
+        set sum_y 0
+        foreach member $members {
+            lassign $member iterm x y
+            $iterm disconnect
+            $iterm connect $leaf
+            incr sum_x $x
+            incr sum_y $y
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $leaf
+        $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+        $buffer setPlacementStatus PLACED
+    }
+    puts "clock net [$net getName]: $count sinks split over $groups leaf buffers"
+    incr split
+}
+global_connect
+detailed_placement
+
 # BUFFER SIZES
 # The builder puts buf_16 on every level and on leaves of four sinks. The
 # leaves, which hold most of the tree's buffers, take the smallest size that
@@ -213,6 +272,48 @@ foreach height [lsort -integer [dict keys $levels]] {
 }
 dict for {change names} $size_changes { puts "buffer sizes, [llength $names] $change" }
 detailed_placement
+
+# LONE SINKS
+# The builder hangs some registers on a level of the tree beside the next
+# level's buffers. On run p11b three SRAM capture registers there read
+# 190 ps at the typical corner, over sign-off's 150 ps, on nets whose driver
+# was already the largest buffer. A register whose transition is over the
+# bound gets a small buffer of its own beside it.
+estimate_parasitics -placement
+set lone 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+    set buffers 0
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[regexp {^sg13g2_(buf|dlygate|slgcp)} [[[$iterm getInst] getMaster] getName]]} {
+            incr buffers
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    if {!$buffers} continue
+    foreach iterm $sinks {
+        set pin [sta::find_pin [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+        if {[get_property $pin slew_max] <= $clock_slew_bound} continue
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_sizes 0]] clklone_$lone]
+        set local [odb::dbNet_create $block clklone_${lone}_net]
+        $local setSigType CLOCK
+        $iterm disconnect
+        $iterm connect $local
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $local
+        $buffer setLocation {*}[[$iterm getInst] getLocation]
+        $buffer setPlacementStatus PLACED
+        incr lone
+    }
+}
+global_connect
+detailed_placement
+puts "lone sinks given a buffer: $lone"
 
 # DELAY CHAINS
 # The builder balances each branch with a chain of delay buffers against its
@@ -283,17 +384,29 @@ for {set round 0} {$round < 5} {incr round} {
 
 # DELAY CELLS
 # A buf_16 in a delay chain draws about as much power as a tree buffer for
-# 0.1 ns of delay. Every chain that is left, on both clocks, is measured and
-# made again from the kit's delay cells, spread along the chain's old path
-# and ending on a small buffer that gives the loads a sharp edge. A second
-# pass scales each chain by what the first one measured.
-# delay in a chain at the slow corner (ns), largest first, then the end buffer
-set delay_cells {sg13g2_dlygate4sd3_1 0.62 sg13g2_dlygate4sd1_1 0.26 sg13g2_buf_2 0.12}
-proc any_delay {inst} { string match delaybuf_* [$inst getName] }
+# 0.1 ns of delay. Every chain of delay buffers that is left, on both clocks
+# and nested ones too, is made again from the kit's delay cells, spread along
+# the chain's old path, and ends on a buffer sized, as the leaves are, to its
+# loads. A buf_2 at the end of a chain once drove half a millimetre, was made
+# larger by the clock slew stage, and moved 3,159 sinks 0.22 ns earlier (run
+# p11b, runs record 15).
+# nominal delay of each kind of link at the slow corner (ns)
+set delay_links {sg13g2_dlygate4sd3_1 0.62 sg13g2_dlygate4sd2_1 0.42 sg13g2_dlygate4sd1_1 0.26 sg13g2_buf_2 0.10}
+set delay_end_delay 0.12  ;# ns, the end buffer
+set delay_tolerance 0.03  ;# ns, a chain closer than this to its aim stays
+proc any_delay {inst} { regexp {^(delaybuf_|clkdelay_|clkpad_)} [$inst getName] }
 
-proc delay_links {head} {
+proc chain_head {inst} {
+    if {![any_delay $inst]} { return 0 }
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL"} { return 1 }
+    set driver [$driver getInst]
+    expr {![any_delay $driver] || [single_load $driver] ne $inst}
+}
+
+proc delay_chain {head} {
     set chain [list $head]
-    while {[set next [single_load [lindex $chain end]]] ne "" && [any_delay $next]} {
+    while {[set next [single_load [lindex $chain end]]] ne "" && [any_delay $next] && ![chain_head $next]} {
         lappend chain $next
     }
     return $chain
@@ -304,17 +417,53 @@ proc arrival {pin clock} {
     expr {[dict get [::clock_arrival::at_vertex $vertex rise] $clock slow] * 1e9}
 }
 
+proc chain_loads {tail} {
+    set loads {}
+    foreach iterm [[[$tail findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    return $loads
+}
+
+# The links for a delay, the end buffer included, as the combination of
+# delay cells and buf_2 links that comes nearest, with fewest cells.
 proc delay_masters {delay} {
-    set masters {}
-    set delay [expr {$delay - [lindex $::delay_cells end]}]
-    foreach {master step} [lrange $::delay_cells 0 end-2] {
-        while {$delay >= 0.75 * $step} {
-            lappend masters $master
-            set delay [expr {$delay - $step}]
+    set rest [expr {$delay - $::delay_end_delay}]
+    lassign $::delay_links m3 d3 m2 d2 m1 d1 mb db
+    set best {}
+    set best_error 1e9
+    for {set n3 0} {$n3 <= 10} {incr n3} {
+        foreach n2 {0 1} {
+            foreach n1 {0 1} {
+                foreach nb {0 1 2} {
+                    set sum [expr {$n3 * $d3 + $n2 * $d2 + $n1 * $d1 + $nb * $db}]
+                    set error [expr {abs($rest - $sum) + 0.001 * ($n3 + $n2 + $n1 + $nb)}]
+                    if {$error < $best_error} {
+                        set best_error $error
+                        set best [concat [lrepeat $n3 $m3] [lrepeat $n2 $m2] [lrepeat $n1 $m1] [lrepeat $nb $mb]]
+                    }
+                }
+            }
         }
     }
-    lappend masters [lindex $::delay_cells end-1]
-    return $masters
+    lappend best [lindex $::clock_sizes 0]
+    return $best
+}
+
+proc nominal_delay {masters} {
+    set sum $::delay_end_delay
+    foreach master [lrange $masters 0 end-1] { set sum [expr {$sum + [dict get $::delay_links $master]}] }
+    return $sum
+}
+
+# The smallest clock buffer that keeps the transition at its loads under the
+# bound.
+proc size_to_load {inst} {
+    set net [[$inst findITerm X] getNet]
+    foreach candidate $::clock_sizes {
+        replace_cell [$inst getName] $candidate
+        if {[load_slew $net] <= $::clock_slew_bound} return
+    }
 }
 
 proc build_chain {name input loads masters from to} {
@@ -343,118 +492,270 @@ proc build_chain {name input loads masters from to} {
     return $cells
 }
 
-proc chain_loads {tail} {
-    set loads {}
-    foreach iterm [[[$tail findITerm X] getNet] getITerms] {
-        if {[$iterm isInputSignal]} { lappend loads $iterm }
+# A chain: its name, clock, cells, where it runs, and the makes of it that
+# were tried, with their delays.
+set chains {}
+set chain_index 0
+proc new_chain {clock input loads from to delay scale} {
+    if {$delay < 0.5 * $::delay_end_delay} {
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $input
+        }
+        return {}
     }
-    return $loads
+    return [make_chain $clock $input $loads $from $to [delay_masters [expr {$delay / $scale}]] {}]
 }
 
+proc make_chain {clock input loads from to masters tried} {
+    if {![llength $masters]} {
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $input
+        }
+        return {}
+    }
+    set name clkdelay_${::chain_index}_$clock
+    incr ::chain_index
+    set cells [build_chain $name $input $loads $masters $from $to]
+    return [dict create name $name clock $clock cells $cells from $from to $to tried $tried]
+}
+
+# Cells go with their output nets, once the loads are back on the input.
+proc destroy_links {cells} {
+    set input [[[lindex $cells 0] findITerm A] getNet]
+    set loads [chain_loads [lindex $cells end]]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    set nets [lmap cell $cells { [$cell findITerm X] getNet }]
+    foreach cell $cells { odb::dbInst_destroy $cell }
+    foreach net $nets { odb::dbNet_destroy $net }
+    return [list $input $loads]
+}
+
+proc chain_delay {chain} {
+    set cells [dict get $chain cells]
+    set clock [dict get $chain clock]
+    expr {[arrival [[lindex $cells end] getName]/X $clock] - [arrival [[lindex $cells 0] getName]/A $clock]}
+}
+
+proc size_chain_ends {} {
+    foreach chain $::chains { size_to_load [lindex [dict get $chain cells] end] }
+}
+
+proc legalize {} {
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+}
+
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 sta::worst_slack_cmd max
-set chains {}
+set old_chains {}
 foreach inst [$block getInsts] {
-    if {![any_delay $inst]} continue
-    set driver [[[$inst findITerm A] getNet] getFirstOutput]
-    if {$driver ne "NULL" && [any_delay [$driver getInst]]} continue
-    set links [delay_links $inst]
+    if {![chain_head $inst]} continue
+    set links [delay_chain $inst]
     set tail [lindex $links end]
     regexp {_(pix_clk|apb_clk)$} [$inst getName] -> clock
     set delay [expr {[arrival [$tail getName]/X $clock] - [arrival [$inst getName]/A $clock]}]
-    lappend chains [list $links $clock $delay [$inst getLocation] [$tail getLocation] [chain_loads $tail]]
+    lappend old_chains [list $links $clock $delay [$inst getLocation] [$tail getLocation]]
 }
-
 set old_links 0
-set rebuilt {}
-foreach entry $chains {
-    lassign $entry links clock delay from to loads
+foreach entry $old_chains {
+    lassign $entry links clock delay from to
     incr old_links [llength $links]
-    remove_buffers {*}[lmap link $links { $link getName }]
+    lassign [destroy_links $links] input loads
+    set chain [new_chain $clock $input $loads $from $to $delay 1.0]
+    if {[llength $chain]} { lappend chains $chain }
 }
-set index 0
-foreach entry $chains {
-    lassign $entry links clock delay from to loads
-    set input [[lindex $loads 0] getNet]
-    set masters [delay_masters $delay]
-    set cells [build_chain clkdelay_${index}_$clock $input $loads $masters $from $to]
-    lappend rebuilt [list clkdelay_${index}_$clock $clock $delay $masters $cells $from $to $loads]
-    incr index
-}
-global_connect
-detailed_placement
-
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-set final_chains {}
+legalize
+size_chain_ends
+legalize
 set new_cells 0
-set errors {}
-foreach entry $rebuilt {
-    lassign $entry name clock delay masters cells from to loads
-    set measured [expr {[arrival [[lindex $cells end] getName]/X $clock] - [arrival [[lindex $cells 0] getName]/A $clock]}]
-    set nominal 0.0
-    foreach master $masters { set nominal [expr {$nominal + [dict get $::delay_cells $master]}] }
-    set scaled [delay_masters [expr {$delay * $nominal / $measured}]]
-    if {$scaled ne $masters} {
-        remove_buffers {*}[lmap cell $cells { $cell getName }]
-        set input [[lindex $loads 0] getNet]
-        set cells [build_chain ${name}r $input $loads $scaled $from $to]
-        set masters $scaled
-    }
-    incr new_cells [llength $cells]
-    lappend errors [format "%.3f" [expr {$measured - $delay}]]
-}
-global_connect
-detailed_placement
-puts "delay cells: [llength $chains] chains of $old_links buf_16 rebuilt with $new_cells cells; first-pass errors (ns): $errors"
+foreach chain $chains { incr new_cells [llength [dict get $chain cells]] }
+puts "delay cells: [llength $old_chains] chains of $old_links delay buffers made again with $new_cells cells"
 
-# CLOCK FANOUT
-# Small gated trees can end in one buffer that drives every sink, past the
-# kit's fanout limit of 8. Such a net gets a leaf buffer for each group of
-# sinks in order of x.
-set leaf_master [[ord::get_db] findMaster [lindex $clock_buffers end]]
-set split 0
-foreach net [$block getNets] {
-    if {[llength [$net getBTerms]]} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lassign [[$iterm getInst] getLocation] x y
-            lappend loads [list $iterm $x $y]
-        }
+# BALANCE
+# Each chain is set so that the latest sink below it meets the latest sink
+# that no chain delays, and a subtree whose sinks all come well before that
+# gets a chain of its own at its root, from the second round on. A chain inside
+# another one that changes waits for the next round, and each round measures
+# again.
+set clock_skew_aim 0.35  ;# ns, slow corner, estimate: the earliest sink a pad lifts to
+set clock_pad_least 0.10  ;# ns, the least delay worth a pad
+
+proc sink_times {clock} {
+    set times {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
+        dict set times [get_full_name $pin] [expr {[dict get $corners slow] * 1e9}]
     }
-    set count [llength $loads]
-    if {$count <= $clock_cluster_size} continue
-    set groups [expr {($count + $clock_cluster_size - 1) / $clock_cluster_size}]
-    if {$groups > $clock_cluster_size} { fail "clock net [$net getName] has $count sinks" }
-    set loads [lsort -integer -index 1 $loads]
-    for {set group 0} {$group < $groups} {incr group} {
-        set members [lrange $loads [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]]
-        set name clkfan_${split}_$group
-        set buffer [odb::dbInst_create $block $leaf_master $name]
-        set leaf [odb::dbNet_create $block ${name}_net]
-        $leaf setSigType CLOCK
-        set sum_x 0
-        set sum_y 0
-        foreach member $members {
-            lassign $member iterm x y
-            $iterm disconnect
-            $iterm connect $leaf
-            incr sum_x $x
-            incr sum_y $y
-        }
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $leaf
-        $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
-        $buffer setPlacementStatus PLACED
-    }
-    puts "clock net [$net getName]: $count sinks split over $groups leaf buffers"
-    incr split
+    return $times
 }
-global_connect
-detailed_placement
+
+proc fanout_times {net times} {
+    set values {}
+    dict for {name kind} [clock_fanout $net] {
+        if {$kind eq "sink" && [dict exists $times $name]} { lappend values [dict get $times $name] }
+    }
+    return $values
+}
+
+# Clock cells whose subtree may take a pad: below the root gate and the pin
+# buffer, top down, through chains. A subtree with a chain made in this round
+# was measured before it, so only its parts are judged.
+proc pad_candidates {net times ceiling floor fresh} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^sg13g2_(buf|dlygate|slgcp)} [[$inst getMaster] getName]]} continue
+        set output [expr {[$inst findITerm X] ne "NULL" ? [$inst findITerm X] : [$inst findITerm GCLK]}]
+        if {[any_delay $inst]} {
+            # a chain takes no pad, but the subtrees below it may
+            set found [concat $found [pad_candidates [$output getNet] $times $ceiling $floor $fresh]]
+            continue
+        }
+        set fanout [clock_fanout [$output getNet]]
+        set below {}
+        set stale 0
+        dict for {name kind} $fanout {
+            if {$kind eq "sink" && [dict exists $times $name]} { lappend below [dict get $times $name] }
+            if {$kind eq "cell" && [dict exists $fresh $name]} { set stale 1 }
+        }
+        if {![llength $below]} continue
+        set earliest [tcl::mathfunc::min {*}$below]
+        set latest [tcl::mathfunc::max {*}$below]
+        if {$earliest >= $floor} continue
+        set room [expr {$ceiling - $latest - $::delay_tolerance}]
+        if {$room >= $::clock_pad_least && !$stale} {
+            lappend found [list $iterm $room]
+        } else {
+            set found [concat $found [pad_candidates [$output getNet] $times $ceiling $floor $fresh]]
+        }
+    }
+    return $found
+}
+
+set roots [list pix_clk [list [[$gate findITerm GCLK] getNet]]]
+set pin_buffer_inst [$block findInst clkbuf_pix_clk_ungated]
+if {$pin_buffer_inst ne "NULL"} { dict lappend roots pix_clk [[$pin_buffer_inst findITerm X] getNet] }
+
+for {set round 0} {$round < 6} {incr round} {
+    # every figure is read before anything changes
+    set times_of {}
+    foreach clock {pix_clk apb_clk} { dict set times_of $clock [sink_times $clock] }
+    set measured {}
+    foreach chain $chains { dict set measured [dict get $chain name] [chain_delay $chain] }
+    set changed 0
+    set pads 0
+    foreach clock {pix_clk apb_clk} {
+        set moved 0
+        set fresh {}
+        set times [dict get $times_of $clock]
+        set delayed {}
+        foreach chain $chains {
+            if {[dict get $chain clock] ne $clock} continue
+            set delayed [dict merge $delayed [clock_fanout [[[lindex [dict get $chain cells] end] findITerm X] getNet]]]
+        }
+        set natural {}
+        dict for {name time} $times {
+            if {![dict exists $delayed $name]} { lappend natural $time }
+        }
+        if {![llength $natural]} { fail "every $clock sink is behind a delay chain" }
+        set ceiling [tcl::mathfunc::max {*}$natural]
+        set floor [expr {$ceiling - $clock_skew_aim}]
+
+        # chains to move, outer ones first
+        set moving {}
+        foreach chain $chains {
+            if {[dict get $chain clock] ne $clock} continue
+            set tail [lindex [dict get $chain cells] end]
+            set below [fanout_times [[$tail findITerm X] getNet] $times]
+            if {![llength $below]} continue
+            set shift [expr {$ceiling - [tcl::mathfunc::max {*}$below]}]
+            if {abs($shift) < $delay_tolerance} continue
+            # a chain that would be made the same stays
+            set delay [dict get $measured [dict get $chain name]]
+            set masters [lmap cell [dict get $chain cells] { [$cell getMaster] getName }]
+            set scale [expr {max(0.5, min(2.0, $delay / [nominal_delay $masters]))}]
+            set aim [expr {$delay + $shift}]
+            # each make of a chain is kept with its delay, and one that was
+            # tried is not tried again: the nearest tried one is taken
+            set key [lreplace $masters end end [lindex $clock_sizes 0]]
+            set tried [dict get $chain tried]
+            dict set tried $key $delay
+            set next [delay_masters [expr {$aim / $scale}]]
+            if {$aim < 0.5 * $delay_end_delay} {
+                set next {}
+            } elseif {[dict exists $tried $next]} {
+                set best_error 1e9
+                dict for {made made_delay} $tried {
+                    if {abs($made_delay - $aim) < $best_error} {
+                        set best_error [expr {abs($made_delay - $aim)}]
+                        set next $made
+                    }
+                }
+            }
+            if {$next eq $key} continue
+            set head [[lindex [dict get $chain cells] 0] getName]
+            set inside 0
+            foreach other $chains {
+                if {$other eq $chain || [dict get $other clock] ne $clock} continue
+                if {[dict exists [clock_fanout [[[lindex [dict get $other cells] end] findITerm X] getNet]] $head]} {
+                    set inside 1
+                    break
+                }
+            }
+            lappend moving [list [dict get $chain name] $next $tried $inside]
+        }
+        # a chain inside another that moves waits for the next round
+        set outer_moving 0
+        foreach entry $moving { if {![lindex $entry 3]} { incr outer_moving } }
+        set kept {}
+        foreach chain $chains {
+            set entry {}
+            foreach candidate $moving {
+                if {[lindex $candidate 0] eq [dict get $chain name]} { set entry $candidate }
+            }
+            if {![llength $entry] || ([lindex $entry 3] && $outer_moving)} { lappend kept $chain; continue }
+            lassign $entry name next tried
+            lassign [destroy_links [dict get $chain cells]] input loads
+            set chain [make_chain $clock $input $loads [dict get $chain from] [dict get $chain to] $next $tried]
+            if {[llength $chain]} {
+                lappend kept $chain
+                foreach cell [dict get $chain cells] { dict set fresh [$cell getName] 1 }
+            }
+            incr moved
+        }
+        set chains $kept
+        incr changed $moved
+
+        # pads on the subtrees that come early, from the second round on
+        if {$round && [dict exists $roots $clock]} {
+            foreach net [dict get $roots $clock] {
+                foreach candidate [pad_candidates $net $times $ceiling $floor $fresh] {
+                    lassign $candidate iterm room
+                    set inst [$iterm getInst]
+                    set chain [new_chain $clock [$iterm getNet] [list $iterm] [$inst getLocation] [$inst getLocation] $room 1.0]
+                    if {[llength $chain]} { lappend chains $chain; incr pads }
+                }
+            }
+        }
+        puts [format "balance round %d, %s: ceiling %.3f ns, %d natural sinks, %d chains moved so far, %d pads" \
+            $round $clock $ceiling [llength $natural] $changed $pads]
+    }
+    legalize
+    size_chain_ends
+    legalize
+    if {!$changed && !$pads} break
+}
+set cells 0
+foreach chain $chains { incr cells [llength [dict get $chain cells]] }
+puts "balance: [llength $chains] chains of $cells cells"
 
 # PROPAGATED CLOCKS
 # Port budgets count from the mean clock arrival, so the constraints are read
