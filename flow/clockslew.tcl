@@ -86,6 +86,15 @@ read_spef -corner slow $stage_dir/pds_postroute_max.spef
 read_spef -corner fast $stage_dir/pds_postroute_min.spef
 repair_design -max_utilization $max_utilization -slew_margin $signal_slew_margin -cap_margin $signal_slew_margin
 
+# HOLD REPAIR
+# The clock buffers made larger here come earlier, and the rerouted nets
+# change too: on run p12 two SRAM address inputs were left 5 ps short of
+# hold at the typical and fast corners (runs record 15). Hold is repaired
+# again with the post-route margin.
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+set_dont_use $dont_use
+
 # LEGALIZATION
 # Only new and resized cells may move.
 set changed {}
