@@ -171,6 +171,32 @@ proc release_cells {locked} {
     foreach inst $locked { $inst setPlacementStatus PLACED }
 }
 
+# CLOCK WIRE KEEP-OUT
+# The clock nets keep their wires, so a new or moved cell must not stand
+# where a clock wire's Metal2 covers the way into its pins. On run p11b a
+# new cell in a gap that fill had held, under a clock net's Metal2 segment,
+# left shorts that the router could not clear, at whatever site of that gap
+# the cell was put (runs record 15). Every site under a clock net's Metal2
+# takes a placement blockage while cells are placed; base cells there are
+# locked and stay.
+set keepouts {}
+set metal2 [[[ord::get_db] getTech] findLayer Metal2]
+set keepout_paths [odb::dbWirePathItr]
+set keepout_path [odb::dbWirePath]
+set keepout_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    $keepout_paths begin [$net getWire]
+    while {[$keepout_paths getNextPath $keepout_path]} {
+        while {[$keepout_paths getNextShape $keepout_shape]} {
+            set shape [$keepout_shape cget -shape]
+            if {[$shape isVia] || [$shape getTechLayer] ne $metal2} continue
+            lappend keepouts [odb::dbBlockage_create $block [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+}
+puts "clock wire keep-outs: [llength $keepouts]"
+
 # REPAIR
 remove_fillers
 set locked [lock_cells {}]
@@ -275,6 +301,7 @@ if {[llength $added] + [llength $resized] > $cap} {
 set locked [lock_cells [concat $added $resized]]
 detailed_placement
 release_cells $locked
+foreach keepout $keepouts { odb::dbBlockage_destroy $keepout }
 check_placement -verbose
 
 # REROUTED NETS
@@ -357,9 +384,12 @@ puts "held: [dict size $held] clock nets"
 # the database still holds access points of an earlier route
 # (dbITerm::setAccessPoint), so they are removed before every route and
 # computed again.
+# A route still short of clean after 30 iterations (at most 4 on the bases
+# so far, runs record 15) is stuck on shorts that it cannot clear.
+set eco_route_iterations 30
 proc route_held {} {
     foreach point [[ord::get_db_block] getAccessPoints] { odb::dbAccessPoint_destroy $point }
-    detailed_route -output_drc $::stage_dir/drc.rpt -verbose 1
+    detailed_route -output_drc $::stage_dir/drc.rpt -verbose 1 -droute_end_iter $::eco_route_iterations
 }
 
 # DETAILED ROUTE
