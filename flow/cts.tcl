@@ -640,37 +640,6 @@ proc pad_candidates {net times ceiling floor fresh} {
     return $found
 }
 
-# The latest free sinks set the insertion delay. In the first rounds the
-# buffers on their paths, up to three levels above each, go one size up
-# (leaves were sized down for power), and the chains then follow.
-set clock_ceiling_band 0.04  ;# ns below the latest free sink
-set clock_ceiling_rounds 3
-proc trim_ceiling {times natural} {
-    set block [ord::get_db_block]
-    set latest [tcl::mathfunc::max {*}[dict values $natural]]
-    set marked {}
-    dict for {name time} $natural {
-        if {$time < $latest - $::clock_ceiling_band} continue
-        regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
-        if {$inst eq "NULL"} continue
-        set net [[$inst findITerm $pin_name] getNet]
-        for {set level 0} {$level < 3} {incr level} {
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL"} break
-            set cell [$driver getInst]
-            if {[any_delay $cell] || ![regexp {^(clkbuf|clkfan|clklone)_} [$cell getName]]} break
-            set size [lsearch $::clock_sizes [[$cell getMaster] getName]]
-            if {$size < 0} break
-            if {$size < [llength $::clock_sizes] - 1} { dict set marked $cell [lindex $::clock_sizes [expr {$size + 1}]] }
-            set net [[$cell findITerm A] getNet]
-        }
-    }
-    dict for {cell master} $marked { replace_cell [$cell getName] $master }
-    return [dict size $marked]
-}
-
 set roots [list pix_clk [list [[$gate findITerm GCLK] getNet]]]
 set pin_buffer_inst [$block findInst clkbuf_pix_clk_ungated]
 if {$pin_buffer_inst ne "NULL"} { dict lappend roots pix_clk [[$pin_buffer_inst findITerm X] getNet] }
@@ -699,13 +668,6 @@ for {set round 0} {$round < 6} {incr round} {
         if {![llength $natural]} { fail "every $clock sink is behind a delay chain" }
         set ceiling [tcl::mathfunc::max {*}$natural]
         set floor [expr {$ceiling - $clock_skew_aim}]
-        if {$clock eq "pix_clk" && $round < $clock_ceiling_rounds} {
-            set natural_times {}
-            dict for {name time} $times {
-                if {![dict exists $delayed $name]} { dict set natural_times $name $time }
-            }
-            puts [format "balance round %d: %d buffers on the latest free paths made larger" $round [trim_ceiling $times $natural_times]]
-        }
 
         # chains to move, outer ones first
         set moving {}
