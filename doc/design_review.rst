@@ -161,7 +161,12 @@ row says so.
      - Trees are judged against the target less the measured offset.
      - runs record 10 (1.0's offset); runs record 14 (trees at the tree
        stage). On run p11b the extracted tree read 0.21 ns later at its
-       latest sink than the tree stage (runs record 14).
+       latest sink than the tree stage (runs record 14). Runs record 15
+       measured the offset sink by sink and branch by branch on p11b: the
+       clock slew stage had enlarged a chain's end buffer (0.22 ns on 3,159
+       sinks), and the clock wire estimate read 0.175 ns early; with 1.3
+       times the capacitance, 0.015 ns (sd 0.051 ns). The tree stage now
+       sizes chain ends to their loads and estimates with that capacitance.
    * - T4
      - medium
      - A setup margin that also carries the flow's correlation error with
