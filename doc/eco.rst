@@ -122,6 +122,15 @@ in the database while the router runs:
   nets meet access points stored by an earlier route. Every stored access
   point is removed before each detailed route of the stage and computed
   again by the router.
+- A new or moved cell must not stand where a held clock net's Metal2 covers
+  the way into one of its pins: on runs p11b and p12 such a cell, put in a
+  gap that fill had held, left shorts against the obstruction that the
+  router kept through all its iterations, wherever in that gap the cell was
+  moved (runs record 15). While the repairs and the legalization place
+  cells, every site under a clock net's Metal2 carries a placement
+  blockage; the base cells there are locked and stay. Each detailed route
+  stops after 30 iterations (the clean ECO routes so far needed at most 4).
+  On run p14 the first detailed route ended with 0 violations.
 - After the last antenna round, each held net must still have no wire of its
   own and exactly the vias that it was given, otherwise the stage fails. The
   obstructions and special wires are then removed, the special mark is

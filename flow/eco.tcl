@@ -173,14 +173,16 @@ proc release_cells {locked} {
 
 # CLOCK WIRE KEEP-OUT
 # The clock nets keep their wires, so a new or moved cell must not stand
-# where a clock wire's Metal2 covers the way into its pins. On run p11b a
-# new cell in a gap that fill had held, under a clock net's Metal2 segment,
-# left shorts that the router could not clear, at whatever site of that gap
-# the cell was put (runs record 15). Every site under a clock net's Metal2
-# takes a placement blockage while cells are placed; base cells there are
-# locked and stay.
+# under a clock wire on Metal1 or Metal2. On run p11b a new cell in a gap
+# that fill had held, under a clock net's Metal2 segment, left shorts that
+# the router could not clear, at whatever site of that gap the cell was put;
+# on run p14 a new buffer under a clock net's Metal1 segment shorted to it
+# (sign-off's routing and LVS checks; runs record 15). Every site under a
+# clock net's Metal1 or Metal2 takes a placement blockage while cells are
+# placed; base cells there are locked and stay.
 set keepouts {}
-set metal2 [[[ord::get_db] getTech] findLayer Metal2]
+set tech [[ord::get_db] getTech]
+set keepout_layers [list [$tech findLayer Metal1] [$tech findLayer Metal2]]
 set keepout_paths [odb::dbWirePathItr]
 set keepout_path [odb::dbWirePath]
 set keepout_shape [odb::dbWirePathShape]
@@ -190,7 +192,7 @@ foreach net [$block getNets] {
     while {[$keepout_paths getNextPath $keepout_path]} {
         while {[$keepout_paths getNextShape $keepout_shape]} {
             set shape [$keepout_shape cget -shape]
-            if {[$shape isVia] || [$shape getTechLayer] ne $metal2} continue
+            if {[$shape isVia] || [$shape getTechLayer] ni $keepout_layers} continue
             lappend keepouts [odb::dbBlockage_create $block [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
         }
     }

@@ -129,17 +129,18 @@ eco-clock-wires:
 	@$(ECO_CLOCK_WIRES) > $(ECO_CHECKS_DIR)/clock_wires.log 2>&1; status=$$?; \
 		cat $(ECO_CHECKS_DIR)/clock_wires.log; exit $$status
 
-# The edit moves one Metal4 segment of the clock net clknet_0__22402_ by one
-# track, so that net alone must differ from the base.
+# The edit moves one Metal4 segment of the clock net
+# clknet_0_pix_clk_gated_regs by one track, so that net alone must differ
+# from the base. The segment is in the tree of release 1.1 (run p14).
 eco-clock-wires-bad: $(ECO_CLOCK_WIRES_CASE)
 	@mkdir -p $(ECO_CHECKS_DIR)
 	@if $(ECO_CLOCK_WIRES) --case $< --work $(ECO_CHECKS_DIR)/clock_wires_bad > $(ECO_CHECKS_DIR)/clock_wires_bad.log 2>&1; then \
 		cat $(ECO_CHECKS_DIR)/clock_wires_bad.log; echo "clock_wires passed a moved clock wire"; exit 1; fi
 	@grep -E '^(case|changed|missing|FAIL)' $(ECO_CHECKS_DIR)/clock_wires_bad.log
 	@grep -q '^case: ' $(ECO_CHECKS_DIR)/clock_wires_bad.log \
-		&& grep -q '^changed clknet_0__22402_: 1 shapes only in the base (1 wire Metal4), 1 only in the ECO (1 wire Metal4)$$' \
+		&& grep -q '^changed clknet_0_pix_clk_gated_regs: 1 shapes only in the base (1 wire Metal4), 1 only in the ECO (1 wire Metal4)$$' \
 			$(ECO_CHECKS_DIR)/clock_wires_bad.log \
-		&& grep -q '^FAIL clock_wires 1 of [0-9]* clock nets differ from the base: clknet_0__22402_$$' \
+		&& grep -q '^FAIL clock_wires 1 of [0-9]* clock nets differ from the base: clknet_0_pix_clk_gated_regs$$' \
 			$(ECO_CHECKS_DIR)/clock_wires_bad.log \
 		|| { echo "clock_wires failed for another reason"; exit 1; }
 	@echo "clock_wires rejected $< as expected"
