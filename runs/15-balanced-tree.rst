@@ -228,3 +228,90 @@ of p11b are gone; two SRAM address inputs miss hold by 5 ps::
     FAIL  electrical  nothing fails under the pending row pds:electrical: remove the row
     FAIL  clocks      nothing fails under the pending row pds:clocks: remove the row
     PASS  power, routing, ir, lvs, antenna, placement, grid, macros, equiv, rtl, gatesim, bench, coverage, mutants, sdc, constrained, exceptions, corners, parasitics, structure, crossings, size, design, lock
+
+Sign-off of run p14 (base)
+--------------------------
+
+``make signoff`` on p14 (commit 9d70060, hold repaired again in the clock
+slew stage: 57 cells changed there, 152 nets rerouted, 0 router
+violations). Sign-off of signoff/pds.toml::
+
+    figures: power_mw=51.992 clock_power_mw=11.823 setup_slack_ns=0.129422 hold_slack_ns=0.042757 clock_slew_ps=144.624 placed_cells=40062
+    SIGNOFF FAIL pds (not signed off): 27 passed; failed: slack, clocks, electrical; not applicable: frozen, levels, faults, record
+    fail pending/*: nothing fails under the pending row pds:slack: remove the row     (and the same for clocks, electrical)
+    PASS  goals        6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+
+The three failures are the pending rows of run p11b, which nothing failed
+under any more; every item of those checks passed. The rows were removed
+(commit 3429868), and ``signoff run signoff/pds.toml --only
+slack,clocks,electrical`` with its own --out on the same database, from
+commit 22898e2, gave::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        39 of 39 items passed
+    PASS  clocks       16 of 16 items passed
+    figures: period_ns=7.518 setup_slack_ns=0.12942 hold_slack_ns=0.042757
+    SIGNOFF PARTIAL pds (not signed off): 3 passed
+
+So every check of signoff/pds.toml has passed on p14's base database, in
+two runs of two commits whose flow and configuration differ only in the
+pending rows and the ECO stage. That is not one whole run, and not a
+release.
+
+======================================  ===========  ==========  ==========
+figure                                  release 1.0  p12         p14
+======================================  ===========  ==========  ==========
+power on the workload, typical (mW)     59.32        51.98       51.99
+clock network power (mW)                18.56        11.82       11.82
+sequential / combinational power (mW)   28.61/11.23  28.50/10.74 28.50/10.75
+setup, func, slow (ns)                  +0.201       +0.129      +0.129
+hold, fast (ns)                         +0.064       -0.005      +0.043
+clock pin slew, typical (ps)            145.2        144.6       144.6
+sign-off's clock skew figure (ns)       0.540        0.619       0.617
+own check insertion, skew (ns)          2.931/0.561  2.861/0.650 2.863/0.648
+hold buffers, own check                 1.59%        1.50%       1.57%
+idle power, own check                   6.2%         3.6%        3.6%
+placed cells                            41,264       40,032      40,062
+======================================  ===========  ==========  ==========
+
+p12's idle power: 1.869 mW idle over 51.913 mW of standard cells on the
+workload, 3.6% (limit 15%). On p14 every own check and bad case passed but
+the clock tree check, which fails on the targets of release 1.1 as above:
+utilization 52.6% at the floorplan, hold buffers 658 cells (1.57%), idle
+power 1.869 of 51.925 mW (3.6%), scan
+shift through all 8 chains (5,530 flip-flops) on the final netlist, and the
+four-state reset on the RTL and the final netlist.
+
+ECO on run p14
+--------------
+
+The ECO stage of commit 48ef6e1 (held clock wires, placement blockages
+under clock Metal2 while cells are placed, 30 router iterations) ran on
+p14's base::
+
+    added 89 (6 diodes), resized 69, added and resized 158 of 1202 (0.39% of the base)
+    rerouted nets 314, held clock nets 1348, router violations 0, antenna nets 0
+    ECO SPEF: setup +0.282 ns, hold +0.104 ns (slow), +0.035 ns (fast; the ECO's 60 ps uncertainty)
+
+The own check found the ECO's clock wires equal to the base's::
+
+    PASS clock_wires 1348 clock nets with the same wires in base and ECO
+
+and its bad case (moving one Metal4 segment of clknet_0_pix_clk_gated_regs,
+commit 22898e2) was rejected::
+
+    FAIL clock_wires 1 of 1348 clock nets differ from the base: clknet_0_pix_clk_gated_regs
+
+Sign-off of signoff/pds_eco.toml on that ECO passed slack, electrical,
+clocks, frozen, power, equiv, placement and the others that had finished,
+but failed routing and LVS on one new cell::
+
+    fail shorts: 2 shorts: clknet_1_1_0_pix_clk_gated to u_linebuf.capture_data[521] on Metal1 at 1285.920 731.640 um, clknet_1_1_0_pix_clk_gated to net24274 on Metal1 at 1283.915 731.640 um
+    fail rules/Short/Metal1: 6 ... clknet_1_1_0_pix_clk_gated and inst:wire24283
+
+The long-wire buffer wire24283 stood under a Metal1 segment of that clock
+net, which the router, holding the net as obstructions, did not report.
+The ECO's sign-off run was stopped there. Commit 22898e2 extends the
+placement blockages to clock Metal1, and the ECO stage was run again on
+p14's base.

@@ -227,3 +227,15 @@ layout. A dash is a figure that the run did not measure.
      - 40,231 without fill
      - -
      - 2099 x 1312
+   * - :doc:`15-balanced-tree` (runs p12 and p14, sign-off of the base)
+     - 293c4ba
+     - 1
+     - final, ``make signoff`` (base); ECO of p14 repeated
+     - +0.129
+     - 0
+     - +0.043 (fast, p14) / -0.005 (fast, p12)
+     - 0
+     - 0 router, 0 deck markers
+     - 40,062 (p14)
+     - 681,957 (p14)
+     - 2099 x 1312

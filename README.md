@@ -31,9 +31,9 @@ of the base on the same RTL, outline, pins and bench, with the ECO applied
 again on the new base. Its targets are 55.0 mW on the workload and 15.0 mW
 of clock network power at the typical corner (goals in both sign-off
 configurations), pix_clk insertion at most 2.8 ns and skew at most 0.5 ns.
-What has landed so far, with the flow's own figures in runs records 13 and
-14, is listed under "What is closed and open". Until it is signed off,
-everything in the tables below is release 1.0's.
+What has landed so far, with figures from runs records 13 to 15, is listed
+under "What is closed and open". Until it is signed off, everything in the
+tables below is release 1.0's.
 
 ## Targets and results
 
@@ -108,35 +108,68 @@ and release 1.0 (commit 5447f3c, runs record 12).
 Release 1.1 so far (not signed off). Landed: the power breakdown of 1.0
 (runs record 13, `make power-breakdown`); the flow timing with sign-off's
 cell Liberty; flow constraints that time no path that neither sign-off
-mode times; leaves sized from their loads and delay chains made of delay
-cells in the tree stage; the own clock tree check's proof that clk_en_q and
-both reset synchronizers stay ahead of every gate, and its release 1.1
-limits (2.8 ns, 0.5 ns); an ECO stage that keeps every clock net's wires as
-the base has them, with its own check (`make eco-clock-wires`, tried on
-1.0's base only, doc/eco.rst). One run (p11b, commit de95644, runs record
-14) reached the final stage, and a partial sign-off run on it gave:
+mode times (runs record 14); a clock tree stage that sizes leaves and chain
+ends from their loads, makes delay chains of delay cells, estimates clock
+wires with a capacitance calibrated against extraction and balances chains
+and pads against the latest free sink; a clock slew stage that also repairs
+signal slew and hold on the extracted wires (runs record 15); the own clock
+tree check's proof that clk_en_q and both reset synchronizers stay ahead of
+every gate; and an ECO stage that keeps every clock net's wires as the base
+has them, keeps new cells off the sites under clock Metal1 and Metal2, and
+is checked by `make eco-clock-wires` (doc/eco.rst).
 
-| figure (sign-off) | release 1.0, commit 5447f3c, record 12 | release 1.1 work, commit de95644, run p11b (partial) |
+The base of commit 9d70060 (flow files equal to those of the current
+commit but for flow/eco.tcl; run p14, build folder p14, reusing run p12's
+stages up to the post-route stage, runs record 15) was run through
+`make signoff`. Sign-off of `signoff/pds.toml` passed every check but three
+that failed only because their pending rows (from run p11b) were still
+listed; with the rows removed, as in the current commit, those three
+(slack, clocks, electrical) pass again on the same database. That is not a
+whole sign-off run of one commit, so no release 1.1 is named.
+
+| figure (sign-off unless marked own) | release 1.0, commit 5447f3c, record 12 | release 1.1 work, run p14 (commit 9d70060) |
 |---|---|---|
-| power on the workload, typical | 59.32 mW | 52.77 mW (target 55.0) |
-| clock network power | 18.56 mW | 12.43 mW (target 15.0) |
-| setup, func, slow | +0.201 ns | -0.410 ns |
-| hold, fast | +0.064 ns | -0.019 ns (-0.044 ns at the slow corner) |
-| clock pin slew, typical | 145.2 ps | 190.0 ps (limit 150) |
-| pix_clk insertion, skew (own check, slow, extracted) | 2.931 ns, 0.561 ns | 2.924 ns, 0.721 ns (targets 2.8, 0.5) |
-| flow's final slack against sign-off's | 0.27 ns apart | equal (-0.410 ns, same endpoint) |
+| power on the workload, typical | 59.32 mW | 51.99 mW (target 55.0) |
+| clock network power | 18.56 mW | 11.82 mW (target 15.0) |
+| sequential / combinational power | 28.61 / 11.23 mW | 28.50 / 10.75 mW |
+| setup, func, slow | +0.201 ns | +0.129 ns |
+| hold, fast | +0.064 ns | +0.043 ns (+0.101 ns slow) |
+| clock pin slew, typical | 145.2 ps | 144.6 ps (limit 150) |
+| pins over the transition and capacitance limits | 0 | 0 |
+| pix_clk insertion, skew (own check, slow, extracted) | 2.931 ns, 0.561 ns | 2.863 ns, 0.648 ns (targets 2.8, 0.5: missed) |
+| hold buffers (own check) | 1.59% | 658 cells, 1.57% |
+| idle power (own check) | 6.2% | 3.6% |
+| placed cells | 41,264 | 40,062 |
+| flow's final slack against sign-off's | 0.27 ns apart | equal (+0.129 ns) |
 
-Open: the rows of signoff/pending, all from run p11b (setup, hold, clock
-pin slew, transition and capacitance, insertion and skew). The ECO has not
-been run on the new base, no whole sign-off run of release 1.1 has been
-made, and no release 1.1 is named. Not checked: metal and Activ density,
-since the block carries no fill (left to the chip, doc/integration.rst,
-section Fill and density).
+Open:
+
+- Insertion and skew: three recorded attempts (runs p11b, p12 and p13,
+  runs records 14 and 15) all miss; the best is run p12's tree, the one that
+  p14 and the current commit keep. The tree is balanced on placement
+  estimates and nothing balances it again once it is routed, so branches
+  whose routed slew differs and the clock slew stage's resizing move whole
+  subtrees by up to 0.2 ns. Listed in signoff/pending.
+- The ECO revision on the new base: run p14's first ECO routed clean and
+  kept all 1,348 clock nets' wires, but sign-off's routing and LVS checks
+  found a new buffer shorted to a clock net's Metal1; the keep-out now
+  covers Metal1 too, and that ECO was being run again when this was written
+  (runs record 15 says how far it got).
+- No whole sign-off run of one commit of release 1.1, no `make release`,
+  doc/integration.rst not yet updated for 1.1, and runs/signoff.csv and the
+  timing summaries are still release 1.0's.
+- Not checked: metal and Activ density, since the block carries no fill
+  (left to the chip, doc/integration.rst, section Fill and density).
 
 Known weaknesses:
 
-- The clock pin slew at the typical corner passes by 4.8 ps, and the pix_clk
-  insertion by 0.07 ns at the slow corner.
+- The clock pin slew at the typical corner passes by 4.8 ps in release 1.0
+  and by 5.4 ps in run p14, and release 1.0's pix_clk insertion passes its
+  3.0 ns limit by 0.07 ns at the slow corner.
+- Release 1.1's tree stage reads the routed tree within 0.034 ns on average
+  (standard deviation 0.051 ns per sink), but whole branches still move by
+  up to 0.2 ns after it (runs record 15), so its skew figure at the tree
+  stage (0.393 ns) says little about the routed skew (0.650 ns).
 - Release 1.0's flow timed the cells with the kit's Liberty copy (revision
   0.1.4), while sign-off times with the flow platform's copy (revision
   0.1.3). On the 1.0 final database with sign-off's SPEF the two read the
