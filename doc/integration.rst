@@ -7,6 +7,26 @@ integration as a set of views, in two revisions. The ports and their
 behaviour are given in the interface specification. The chip also needs
 the facts below, which the views do not carry.
 
+Release 1.1 (not released)
+--------------------------
+
+The views and figures in these notes are release 1.0's (commit 5447f3c)
+until release 1.1 is signed off and named. Release 1.1 keeps the RTL,
+outline, pins, pin order, constraints and views of release 1.0, and changes
+the clock tree and the power. What the integrator should expect from it,
+as measured on run p14 (runs record 15, not a release):
+
+- pix_clk insertion: sign-off's mean clock latency 2.427 ns at the slow
+  corner; the own check reads 2.215 to 2.863 ns over the sinks with the SDC
+  derates, against 2.370 to 2.931 ns in release 1.0. The chip's tree
+  budget for pix_clk must be taken again from release 1.1's Liberty models
+  and timing summary once they are built.
+- Power on the workload at the typical corner: 51.99 mW (release 1.0:
+  59.32 mW), of which 11.82 mW in the clock network (18.56 mW).
+- The free clock for the ungated registers (clk_en_q and both reset
+  synchronizers among them) is still taken ahead of the root clock gate,
+  and is built from delay cells instead of sg13g2_buf_16 chains.
+
 Hand-off views
 --------------
 
