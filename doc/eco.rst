@@ -130,7 +130,11 @@ in the database while the router runs:
   cells, every site under a clock net's Metal2 carries a placement
   blockage; the base cells there are locked and stay. Each detailed route
   stops after 30 iterations (the clean ECO routes so far needed at most 4).
-  On run p14 the first detailed route ended with 0 violations.
+  On run p14 the first detailed route ended with 0 violations, but a new
+  buffer under a clock net's Metal1 shorted to it, which the router did not
+  report and sign-off's routing and LVS checks did; the blockages therefore
+  cover clock Metal1 too. With both, the ECO on p14 passed those checks
+  (runs record 15).
 - After the last antenna round, each held net must still have no wire of its
   own and exactly the vias that it was given, otherwise the stage fails. The
   obstructions and special wires are then removed, the special mark is

@@ -314,4 +314,41 @@ The long-wire buffer wire24283 stood under a Metal1 segment of that clock
 net, which the router, holding the net as obstructions, did not report.
 The ECO's sign-off run was stopped there. Commit 22898e2 extends the
 placement blockages to clock Metal1, and the ECO stage was run again on
-p14's base.
+p14's base, below.
+
+The ECO stage of commit 22898e2 on p14's base (``make eco`` in build
+folder p14, 8 threads)::
+
+    added 95 (79 buffers and others, 4 delay cells, 12 diodes), resized 69
+    added and resized 164 of 1202 (0.41% of the base's 40,074 instances)
+    rerouted nets 314, held clock nets 1348, router violations 0, antenna nets 0
+    ECO SPEF: setup +0.282 ns, hold +0.105 ns (slow), +0.040 ns (fast)
+    PASS clock_wires 1348 clock nets with the same wires in base and ECO
+
+``signoff run signoff/pds_eco.toml --only
+routing,lvs,antenna,placement,slack,electrical,clocks,frozen,equiv,structure``
+with its own --out (a partial run, not a sign-off)::
+
+    PASS  placement    3 of 3      PASS  structure    7 of 7
+    PASS  antenna      1 of 1      PASS  equiv        6 of 6
+    PASS  electrical  19 of 19     PASS  slack       39 of 39
+    PASS  clocks      16 of 16     PASS  frozen       7 of 7
+    PASS  routing      6 of 6      PASS  lvs         10 of 10
+    figures: setup_slack_ns=0.28194 hold_slack_ns=0.037733 cell_area_um2=6.8358e+05
+
+Not run on this ECO: drc, power, ir, the function checks, the ECO's views
+and its own checks but the clock wire check. The first ECO's sign-off run,
+stopped after LVS, had passed power, goals aside, on a database that
+differed in 6 cells.
+
+What is left for release 1.1
+----------------------------
+
+- One ``make signoff`` from an empty build folder on one commit, whose
+  runs/signoff.csv is committed, then ``make release`` on that commit. The
+  csv in the repository is still release 1.0's; the runs above recorded
+  theirs in their own worktrees and were not committed.
+- The insertion and skew targets stay missed after three attempts
+  (signoff/pending).
+- The timing summaries (runs/timing-base.rst, runs/timing-eco.rst) are
+  still release 1.0's.

@@ -150,11 +150,13 @@ Open:
   estimates and nothing balances it again once it is routed, so branches
   whose routed slew differs and the clock slew stage's resizing move whole
   subtrees by up to 0.2 ns. Listed in signoff/pending.
-- The ECO revision on the new base: run p14's first ECO routed clean and
-  kept all 1,348 clock nets' wires, but sign-off's routing and LVS checks
-  found a new buffer shorted to a clock net's Metal1; the keep-out now
-  covers Metal1 too, and that ECO was being run again when this was written
-  (runs record 15 says how far it got).
+- The ECO revision on the new base has had no whole sign-off run. On run
+  p14's base the ECO of commit 22898e2 changed 164 instances (0.41%), kept
+  all 1,348 clock nets' wires (`eco-clock-wires`), and a partial sign-off
+  run of `signoff/pds_eco.toml` passed routing, LVS, antenna, placement,
+  slack (setup +0.282 ns, hold +0.038 ns), electrical, clocks, frozen,
+  equivalence and structure; DRC, power, IR drop, the function checks, its
+  views and its other own checks were not run on it (runs record 15).
 - No whole sign-off run of one commit of release 1.1, no `make release`,
   doc/integration.rst not yet updated for 1.1, and runs/signoff.csv and the
   timing summaries are still release 1.0's.
