@@ -57,15 +57,16 @@ eco-scan-order:
 	@mkdir -p $(ECO_CHECKS_DIR)
 	$(ECO_SCAN_ORDER) --work $(ECO_CHECKS_DIR)/scan_order
 
-# The edit swaps two neighbouring flip-flops of chain 7, which keeps the
-# chain whole and must be reported as a change of order at that place.
+# The edit swaps two neighbouring flip-flops of chain 7 (noise_c_stage[6]
+# and noise_b_stage[12], neighbours in release 1.1's chains, run p14), which
+# keeps the chain whole and must be reported as a change of order there.
 eco-scan-order-bad: $(ECO_SCAN_ORDER_CASE)
 	@mkdir -p $(ECO_CHECKS_DIR)
 	@if $(ECO_SCAN_ORDER) --case $< --work $(ECO_CHECKS_DIR)/scan_order_bad > $(ECO_CHECKS_DIR)/scan_order_bad.log 2>&1; then \
 		cat $(ECO_CHECKS_DIR)/scan_order_bad.log; echo "eco_scan_order passed a reordered chain"; exit 1; fi
 	@grep -E '^(case|fault|FAIL)' $(ECO_CHECKS_DIR)/scan_order_bad.log
 	@tail -1 $(ECO_CHECKS_DIR)/scan_order_bad.log \
-		| grep -q '^FAIL eco_scan_order chain 7 order differs at position 334: u_regs.noise_c_stage\[6\]' \
+		| grep -q '^FAIL eco_scan_order chain 7 order differs at position 322: u_regs.noise_c_stage\[6\]' \
 		|| { echo "eco_scan_order failed for another reason"; exit 1; }
 	@echo "eco_scan_order rejected $< as expected"
 
