@@ -336,10 +336,29 @@ with its own --out (a partial run, not a sign-off)::
     PASS  routing      6 of 6      PASS  lvs         10 of 10
     figures: setup_slack_ns=0.28194 hold_slack_ns=0.037733 cell_area_um2=6.8358e+05
 
-Not run on this ECO: drc, power, ir, the function checks, the ECO's views
-and its own checks but the clock wire check. The first ECO's sign-off run,
-stopped after LVS, had passed power, goals aside, on a database that
-differed in 6 cells.
+A second partial run, ``--only
+drc,power,ir,grid,macros,corners,parasitics,sdc,constrained,exceptions,crossings,goals``
+with its own --out, passed grid, macros, crossings, parasitics, corners,
+constrained, exceptions, sdc, power and IR drop; its DRC result is given at
+the end of this record if it finished before the record was written. The
+function checks (bench, coverage, mutants, gatesim, rtl) and the ECO's
+views were not run on this ECO.
+
+The ECO's own checks (``make eco-checks`` in build folder p14)::
+
+    eco-scan-order         passed  PASS eco_scan_order 8 chains, 5530 flip-flops in the base's order
+    eco-scan-order-bad     FAILED  (the case of release 1.0 no longer matched; fixed in commit 0097da6 and then rejected at position 322)
+    eco-scan-shift         passed  PASS scan_shift 8 chains, 5530 flip-flops shifted
+    eco-scan-shift-bad     passed
+    eco-hold-buffers       passed  PASS hold_buffers 662 cells, 10736 um2, 1.57% (limit 8%)
+    eco-hold-buffers-bad   passed
+    eco-share              passed  PASS eco_share 164 added and resized of 40074 instances, 0.41% (cap 1202, 3%)
+    eco-share-bad          passed
+    eco-idle-power         passed  PASS idle_power idle 1.867 mW over workload 51.915 mW, 3.6% (limit 15%)
+    eco-idle-power-bad     passed
+    eco-clock-wires        passed  PASS clock_wires 1348 clock nets with the same wires in base and ECO
+    eco-clock-wires-bad    passed
+    eco-clock-tree         FAILED  FAIL clock_tree pix_clk insertion 2.864 ns, skew 0.650 ns (the targets missed above)
 
 What is left for release 1.1
 ----------------------------
