@@ -339,10 +339,14 @@ with its own --out (a partial run, not a sign-off)::
 A second partial run, ``--only
 drc,power,ir,grid,macros,corners,parasitics,sdc,constrained,exceptions,crossings,goals``
 with its own --out, passed grid, macros, crossings, parasitics, corners,
-constrained, exceptions, sdc, power and IR drop; its DRC result is given at
-the end of this record if it finished before the record was written. The
-function checks (bench, coverage, mutants, gatesim, rtl) and the ECO's
-views were not run on this ECO.
+constrained, exceptions, sdc, power (power_mw=51.985) and IR drop, and::
+
+    PASS  drc          3 of 3 items passed, 2101 s
+
+Its goals check could not judge the figures that only the groups left out
+measure (an error for each, as a partial run gives); the two power goals
+passed. The function checks (bench, coverage, mutants, gatesim, rtl) and
+the ECO's views were not run on this ECO.
 
 The ECO's own checks (``make eco-checks`` in build folder p14)::
 
@@ -359,6 +363,7 @@ The ECO's own checks (``make eco-checks`` in build folder p14)::
     eco-clock-wires        passed  PASS clock_wires 1348 clock nets with the same wires in base and ECO
     eco-clock-wires-bad    passed
     eco-clock-tree         FAILED  FAIL clock_tree pix_clk insertion 2.864 ns, skew 0.650 ns (the targets missed above)
+    eco-clock-tree-bad     passed
 
 What is left for release 1.1
 ----------------------------

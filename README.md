@@ -155,12 +155,12 @@ Open:
   all 1,348 clock nets' wires (`eco-clock-wires`), and a partial sign-off
   run of `signoff/pds_eco.toml` passed routing, LVS, antenna, placement,
   slack (setup +0.282 ns, hold +0.038 ns), electrical, clocks, frozen,
-  equivalence and structure, and a second one power, IR drop, grid, macros,
-  constraints and crossings. The ECO's own checks passed (idle power 3.6%,
-  hold buffers 1.57%, scan order and shift, instance share) but the clock
-  tree check, on the targets above. The function checks and the ECO's views
-  were not run on it, and its DRC result is in runs record 15 only if it
-  finished in time (runs record 15).
+  equivalence and structure, and a second one DRC, power (51.99 mW), IR
+  drop, grid, macros, constraints and crossings. The ECO's own checks
+  passed (idle power 3.6%, hold buffers 1.57%, scan order and shift,
+  instance share, clock wires) but the clock tree check, on the targets
+  above. The function checks and the ECO's views were not run on it (runs
+  record 15).
 - No whole sign-off run of one commit of release 1.1, no `make release`,
   doc/integration.rst not yet updated for 1.1, and runs/signoff.csv and the
   timing summaries are still release 1.0's.
