@@ -60,6 +60,164 @@ foreach entry $resized {
 }
 set resized [lmap entry $resized { lindex $entry 0 }]
 
+# SKEW TRIM
+# The tree is balanced on placement estimates. Routed, and after the
+# resizing above, whole gated subtrees sit apart from the rest: on run p14
+# the one of u_linebuf slot 3 bank 0's output registers read 2.836 to
+# 2.863 ns and the one of pix_out_data 2.215 to 2.261 ns at the slow corner,
+# against 2.548 ns on average (runs record 16). Here, on the extracted wires,
+# one clock cell on the latest or the earliest sink's path at a time goes one
+# step faster or slower, whichever brings pix_clk's sinks nearest their aim,
+# for as long as a step gains. Sinks are timed as the own clock check times
+# them: late arrival at the slow corner with the SDC derates.
+set trim_clock pix_clk
+set trim_insertion 2.77  ;# ns, aim; the own check's bound is 2.8 ns
+set trim_skew 0.46       ;# ns, aim; the own check's bound is 0.5 ns
+set trim_gain 0.002      ;# ns, the least gain that takes a step
+set trim_steps 40
+# Steps from slower to faster. Each one is a clock buffer size or a delay cell.
+set trim_ladder {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+proc trim_pin {inst term} {
+    sta::find_pin [string map {\\ ""} [$inst getName]]/$term
+}
+
+# Every flip-flop clock pin and SRAM clock pin below the clock's port.
+proc trim_sinks {clock} {
+    set sinks {}
+    foreach pin [sta::all_registers -clock_pins] {
+        set clocks [get_property $pin clocks]
+        if {[lsearch [lmap found $clocks { get_name $found }] $clock] < 0} continue
+        lappend sinks $pin
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $::macro_master} continue
+        lappend sinks [trim_pin $inst A_CLK]
+    }
+    return $sinks
+}
+
+proc trim_times {sinks {times {}}} {
+    foreach pin $sinks { dict set times $pin [get_property $pin arrival_max_rise] }
+    return $times
+}
+
+# The sinks below a clock net, through clock cells and clock gates.
+proc trim_below {net} {
+    if {[dict exists $::trim_below_cache $net]} { return [dict get $::trim_below_cache $net] }
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [trim_pin [$iterm getInst] [[$iterm getMTerm] getName]]
+        if {[dict exists $::trim_sink_set $pin]} {
+            lappend found $pin
+            continue
+        }
+        set inst [$iterm getInst]
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                set found [concat $found [trim_below [$output getNet]]]
+            }
+        }
+    }
+    dict set ::trim_below_cache $net $found
+    return $found
+}
+set trim_below_cache {}
+
+# Over the aim, in ns: the insertion above its aim plus the skew above its aim.
+proc trim_penalty {times} {
+    set values [dict values $times]
+    set latest [tcl::mathfunc::max {*}$values]
+    set earliest [tcl::mathfunc::min {*}$values]
+    expr {max(0.0, $latest - $::trim_insertion) + max(0.0, $latest - $earliest - $::trim_skew)}
+}
+
+# The clock cells from the sink up to the root gate, sink side first. The
+# root gate, the clock gates and the port's buffer stay.
+proc trim_path {pin} {
+    set cells {}
+    set iterm [sta::sta_to_db_pin $pin]
+    while {$iterm ne "NULL"} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_slgcp* $master] && [$inst getName] ne "u_pix_root_gate.u_cell"} {
+            set iterm [$inst findITerm CLK]
+            continue
+        }
+        if {[lsearch $::trim_ladder $master] < 0} break
+        if {[$inst getName] ne "clkbuf_pix_clk_ungated"} { lappend cells $inst }
+        set iterm [$inst findITerm A]
+    }
+    return $cells
+}
+
+# The worst transition at the loads of a cell's output.
+proc trim_slew {inst} {
+    set worst 0.0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [trim_pin [$iterm getInst] [[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+set trim_sink_pins [trim_sinks $trim_clock]
+if {[llength $trim_sink_pins] == 0} { fail "no $trim_clock sinks to trim" }
+set trim_sink_set {}
+foreach pin $trim_sink_pins { dict set trim_sink_set $pin 1 }
+set times [trim_times $trim_sink_pins]
+set penalty [trim_penalty $times]
+set trim_start_window [list [tcl::mathfunc::min {*}[dict values $times]] [tcl::mathfunc::max {*}[dict values $times]]]
+set trimmed {}
+for {set step 0} {$step < $trim_steps && $penalty > 0.0} {incr step} {
+    set latest_pin ""
+    set earliest_pin ""
+    dict for {pin time} $times {
+        if {$latest_pin eq "" || $time > [dict get $times $latest_pin]} { set latest_pin $pin }
+        if {$earliest_pin eq "" || $time < [dict get $times $earliest_pin]} { set earliest_pin $pin }
+    }
+    set best {}
+    set best_penalty $penalty
+    foreach {pin direction} [list $latest_pin 1 $earliest_pin -1] {
+        foreach inst [trim_path $pin] {
+            set master [[$inst getMaster] getName]
+            set rung [lsearch $trim_ladder $master]
+            set next [expr {$rung + $direction}]
+            if {$next < 0 || $next >= [llength $trim_ladder]} continue
+            set slew_before [trim_slew $inst]
+            replace_cell [$inst getName] [lindex $trim_ladder $next]
+            # a step moves the sinks below the net that feeds the cell
+            set trial [trim_times [trim_below [[$inst findITerm A] getNet]] $times]
+            set trial_penalty [trim_penalty $trial]
+            set slew_after [trim_slew $inst]
+            replace_cell [$inst getName] $master
+            # a step may not take its loads over the clock slew bound
+            if {$slew_after > $clock_sink_slew && $slew_after > $slew_before} continue
+            if {$trial_penalty < $best_penalty - $trim_gain} {
+                set best [list $inst [lindex $trim_ladder $next] $trial]
+                set best_penalty $trial_penalty
+            }
+        }
+    }
+    if {![llength $best]} break
+    lassign $best inst larger trial
+    puts [format "skew trim %d: %s %s becomes %s, over the aim %.3f -> %.3f ns" $step [$inst getName] \
+        [[$inst getMaster] getName] $larger $penalty $best_penalty]
+    replace_cell [$inst getName] $larger
+    lappend trimmed $inst
+    set times $trial
+    set penalty $best_penalty
+}
+# every sink once more, since each step timed only the sinks that it moved
+set times [trim_times $trim_sink_pins]
+set trim_end_window [list [tcl::mathfunc::min {*}[dict values $times]] [tcl::mathfunc::max {*}[dict values $times]]]
+puts [format "skew trim: %s sinks %.3f to %.3f ns before, %.3f to %.3f ns after %d steps (estimate on the post-route wires)" \
+    $trim_clock {*}$trim_start_window {*}$trim_end_window [llength $trimmed]]
+
 # SIGNAL SLEW
 # The post-route stage reroutes the nets of the cells that it changes, and
 # some come back far longer than they were: on run p11b a capture
@@ -145,6 +303,8 @@ if {[file exists $stage_dir/drc.rpt]} {
 set report [open $stage_dir/clockslew.rpt w]
 puts $report "clock buffers made larger: [llength $resized]"
 puts $report "slew and capacitance violations before: $slew_before"
+puts $report [format "skew trim: %d steps, %s sinks %.3f to %.3f ns before and %.3f to %.3f ns after (estimate)" \
+    [llength $trimmed] $trim_clock {*}$trim_start_window {*}$trim_end_window]
 puts $report "cells changed, clock buffers included: [llength $changed]"
 puts $report "rerouted nets: [dict size $rerouted]"
 puts $report "detailed route violations: $violations"
