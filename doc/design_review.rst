@@ -167,6 +167,11 @@ row says so.
        sinks), and the clock wire estimate read 0.175 ns early; with 1.3
        times the capacitance, 0.015 ns (sd 0.051 ns). The tree stage now
        sizes chain ends to their loads and estimates with that capacitance.
+       What was left after that was a few whole gated subtrees 0.05 to
+       0.1 ns outside the rest; the clock slew stage's skew trim now
+       resizes clock cells on the extracted wires, and on run p16 its
+       estimate was within 6 ps of the final extraction at both ends of
+       the window (runs record 16).
    * - T4
      - medium
      - A setup margin that also carries the flow's correlation error with

@@ -239,3 +239,15 @@ layout. A dash is a figure that the run did not measure.
      - 40,062 (p14)
      - 681,957 (p14)
      - 2099 x 1312
+   * - :doc:`16-skew-trim-and-recording` (run p16 and the recording run, sign-off of both revisions)
+     - 293c4ba
+     - 1
+     - final and ECO, ``make signoff`` (SIGNOFF PASS of both)
+     - +0.229
+     - 0
+     - +0.037 (fast)
+     - 0
+     - 0 router, 0 deck markers
+     - 40,043
+     - 681,668
+     - 2099 x 1312
