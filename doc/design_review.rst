@@ -145,7 +145,8 @@ row says so.
      - ``make check-clock-tree`` and its bad case
        ``check-clock-tree-gated-bad`` (clk_en_q moved behind the root gate),
        run on release 1.0; on run p11b every free sink reaches its port
-       through no gate (runs record 14)
+       through no gate (runs record 14), and so on release 1.1's
+       recording and release runs (runs record 16)
    * - T2
      - medium
      - Targets set from totals alone would aim at the wrong cells. Most of
@@ -191,7 +192,11 @@ row says so.
      - One ``make signoff`` from an empty build folder after the last
        change records the csv, which is committed, and ``make release`` runs
        on that commit.
-     - not run yet for release 1.1
+     - runs record 16: the recording run (``make signoff`` in an empty
+       build folder, SIGNOFF PASS of both configurations) wrote
+       runs/signoff.csv, committed in 9829361; ``make release`` on a clean
+       clone of 9829361 then passed under the release bars for both
+       configurations, with the record check's 20 and 21 items
    * - T6
      - medium
      - Release 1.0's ECO revision changed the wires of 8 clock nets against
@@ -203,4 +208,5 @@ row says so.
      - ``make eco-clock-wires``: on release 1.0's base and ECO it fails and
        lists the 8 nets, and on the new ECO stage run on 1.0's base it
        passes on 1,409 clock nets; ``eco-clock-wires-bad`` moves one
-       segment by a track. The ECO of release 1.1 is not run yet
+       segment by a track. On release 1.1's recording run (runs record
+       16) it passed on all 1,348 clock nets and rejected the bad case

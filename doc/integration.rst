@@ -7,25 +7,41 @@ integration as a set of views, in two revisions. The ports and their
 behaviour are given in the interface specification. The chip also needs
 the facts below, which the views do not carry.
 
-Release 1.1 (not released)
---------------------------
+Release 1.1
+-----------
 
-The views and figures in these notes are release 1.0's (commit 5447f3c)
-until release 1.1 is signed off and named. Release 1.1 keeps the RTL,
-outline, pins, pin order, constraints and views of release 1.0, and changes
-the clock tree and the power. What the integrator should expect from it,
-as measured on run p14 (runs record 15, not a release):
+Release 1.1 keeps release 1.0's RTL, outline, pins, pin order, constraints
+and kinds of views, and changes the clock tree and the power. Both
+revisions were built and signed off again in one run of one commit (runs
+record 16), and their views were written by that run's ``make signoff``
+(``handoff-base`` and ``handoff-eco``, each check passing). Release 1.1
+is commit 9829361; ``make release`` on it gave SIGNOFF PASS for both
+revisions under the release bars.
+Where a later section of these notes gives a figure from release 1.0's runs
+(records 10 to 12), release 1.1's differs as follows (base revision, runs
+record 16):
 
-- pix_clk insertion: sign-off's mean clock latency 2.427 ns at the slow
-  corner; the own check reads 2.215 to 2.863 ns over the sinks with the SDC
-  derates, against 2.370 to 2.931 ns in release 1.0. The chip's tree
-  budget for pix_clk must be taken again from release 1.1's Liberty models
-  and timing summary once they are built.
-- Power on the workload at the typical corner: 51.99 mW (release 1.0:
-  59.32 mW), of which 11.82 mW in the clock network (18.56 mW).
+- pix_clk insertion: sign-off's mean clock latency at the slow corner is
+  2.424 ns (typical 1.568 ns); over the sinks, by the timing summary's
+  measure (mean of early and late arrival), 2.195 to 2.638 ns at the slow
+  corner and 1.410 to 1.698 ns at the typical one; by the own check (late
+  arrival with derates) 2.305 to 2.770 ns, against 2.370 to 2.931 ns in
+  release 1.0. The chip's tree budget for pix_clk is to be taken from
+  release 1.1's Liberty models and runs/timing-base.rst, not from release
+  1.0's.
+- Power on the workload at the typical corner: 51.98 mW (release 1.0:
+  59.32 mW), of which 11.82 mW in the clock network (18.56 mW); the ECO
+  revision 51.97 mW.
+- Static drop: 0.096% (1.15 mV) with every TopMetal1 strap as an ideal
+  source (release 1.0: 0.19%).
+- Port registers: sign-off's port skew on pix_clk is 0.228 ns in the base
+  and 0.237 ns in the ECO revision (bound 0.5 ns).
 - The free clock for the ungated registers (clk_en_q and both reset
   synchronizers among them) is still taken ahead of the root clock gate,
   and is built from delay cells instead of sg13g2_buf_16 chains.
+- The ECO revision keeps every clock net's wires as the base has them, so
+  its clock insertion equals the base's within the coupling of changed
+  neighbours (own check: 2.775 ns latest, skew 0.481 ns).
 
 Hand-off views
 --------------

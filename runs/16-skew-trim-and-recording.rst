@@ -195,4 +195,62 @@ clock picture runs/clock-16.png.
 The release run
 ---------------
 
-RELEASE
+runs/signoff.csv from the recording run was committed in 9829361 with the
+pending list emptied (the clock_tree row's target is met), the timing
+summaries and pictures. A fresh clone of 9829361 was made and its build
+folder linked to the recording run's folder, and
+``env -i PATH=$PATH HOME=<empty folder> make release THREADS=8`` was run in
+it at 07:40. Every stage's stamp matched, so no flow stage ran again; the
+GDS streaming of both revisions and the hand-off views, whose rules go by
+file dates, were redone. It took 30 minutes 5 seconds, beside a CI dry run.
+This is a release run on a clean checkout of one commit, but not from an
+empty build folder.
+
+Verdicts under the release bars::
+
+    SIGNOFF PASS pds: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS pds_eco: 32 passed; not applicable: levels, faults
+
+``record`` passed in both (20 of 20 and 21 of 21 items: every figure
+within its bar of runs/signoff.csv), and the figures were those of the recording run.
+DRC took 816 s and 854 s; sign-off left out the kit's extra rules, as it
+does for a release of over 10,000 cells (they passed in the recording
+run). Every own check passed and every bad case was rejected, base and
+ECO: clock tree (2.770 / 0.465 ns and 2.775 / 0.481 ns), utilization, hold
+buffers, scan shift, four-state reset, idle power, ECO scan order, ECO
+share, clock wires.
+
+The CI dry run of 9829361 (.ci/run on a clean clone with an empty HOME)
+exited 0 in 13 minutes 27 seconds.
+
+Targets of release 1.1
+----------------------
+
+==================================================  ============  ===========================
+target                                              limit         release 1.1 (this record)
+==================================================  ============  ===========================
+power on the workload, typical (power_mw)           55.0 mW       51.98 mW (ECO 51.97)
+clock network power (clock_power_mw)                15.0 mW       11.82 mW (ECO 11.81)
+pix_clk insertion, own check, slow, extracted       2.8 ns        2.770 ns (ECO 2.775)
+pix_clk skew, own check                             0.5 ns        0.465 ns (ECO 0.481)
+flow against sign-off, worst func setup, slow       0.05 ns       0: +0.229 and +0.229 ns on
+                                                                  u_linebuf.sram_address[2]
+flow paths that no sign-off mode times              none          none (runs record 14)
+clock pin slew, typical                             150 ps        144.6 ps (ECO 145.2)
+hold buffers                                        under 8%      1.52% (ECO 1.52%)
+idle power                                          at most 15%   3.6% (ECO 3.6%)
+ECO share of the base's instances                   3%            0.38%
+==================================================  ============  ===========================
+
+What this record leaves open
+----------------------------
+
+- No ``make release`` of 9829361 from an empty build folder.
+- The ECO revision's hold slack at the fast corner is +0.020 ns over its
+  60 ps uncertainty (release 1.0: +0.058 ns); the ECO repairs hold to its
+  20 ps margin.
+- The flow's final stage leaves 8 nets over 0.8 ns of transition for the
+  ECO (release 1.0: 4); the ECO repaired them (worst 0.739 ns at the slow
+  corner).
+- The skew trim works one cell at a time on the two extreme paths and
+  was tried on one placement only (this record's).

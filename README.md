@@ -9,7 +9,7 @@ feeds a 5x5 window to a small interpolation network, angle reconciliation, a
 CORDIC and a noise-aware DoLP unit. An APB3 register file on its own clock
 holds the weights, noise coefficients and line width.
 
-<img src="runs/route-10.png" width="480" alt="routed layout: SRAM columns in the north-west, read words along the pin channels to the datapath in the east">
+<img src="runs/route-16.png" width="480" alt="routed layout of release 1.1: SRAM columns in the north-west, read words along the pin channels to the datapath in the east">
 
 **Release 1.0 is commit 5447f3c.** It contains the frozen RTL (commit
 293c4ba, HIDDEN 1), the flow, constraints and sign-off configurations of
@@ -26,13 +26,26 @@ three and a half hours).
 
 **Release 1.1** is a power recovery of the base on the same RTL, outline,
 pins, pin order, constraints and bench, with the hold and transition ECO
-applied again on the new base. RELEASE11
+applied again on the new base. **Release 1.1 is commit 9829361.**
+`make release THREADS=8` on a clean clone of 9829361, with an empty HOME
+and its build folder linked to that of the recording run below (every
+stage there was built from an empty folder with this commit's inputs, so
+make redid only the GDS streaming and the views, whose rules go by file
+dates), gave SIGNOFF PASS under sign-off's release bars for
+`signoff/pds.toml` (31 passed) and `signoff/pds_eco.toml` (32 passed), with
+every own check passing and every bad case rejected (runs record 16).
+Every target of release 1.1 is met: 51.98 mW on the workload (target
+55.0), 11.82 mW of clock network power (15.0), pix_clk insertion 2.770 ns
+and skew 0.465 ns (2.8 and 0.5), and the flow's final worst setup path
+equal to sign-off's on the same endpoint. Release 1.1 is rebuilt from its
+commit with `git checkout 9829361` and `make release THREADS=8` in a clean
+clone (the recording run took 171 minutes from an empty build folder).
 
 ## Targets and results
 
 Release 1.1's figures come from the recording run of runs record 16:
-`make signoff THREADS=8` on commit 8c0d91f in a clone started in an empty
-build folder, signed off by `signoff run signoff/pds.toml --record` and
+`make signoff THREADS=8` in a clone started in an empty build folder
+(every stage built from commit 8c0d91f's files; see Open below), signed off by `signoff run signoff/pds.toml --record` and
 `signoff run signoff/pds_eco.toml --record`. Release 1.0's come from runs
 records 10 and 11 (commit 8134c1e, equal databases to release 1.0's).
 Slack is sign-off's, on extracted parasitics, at the slow (1.08 V, 125 C),
@@ -119,11 +132,16 @@ doc/eco.rst); whole sign-off runs of one commit for both revisions (SIGNOFF
 PASS of `signoff/pds.toml`, 30 passed, and `signoff/pds_eco.toml`, 31
 passed, runs record 16) with every own check passing and every bad case
 rejected; runs/signoff.csv and both timing summaries (runs/timing-base.rst,
-runs/timing-eco.rst) written from that run. RELEASERUN
+runs/timing-eco.rst) written from that run; and release 1.1 (commit
+9829361, `make release`, runs record 16).
 
 Open:
 
-OPENITEMS
+- `make release` of release 1.1 has not been run from an empty build
+  folder: it reused the recording run's stages (runs record 16). The
+  recording run itself started in an empty folder on dfec265 and was
+  fast-forwarded to 8c0d91f during detailed routing, before the one changed
+  stage's inputs were hashed.
 - Not checked: metal and Activ density, since the block carries no fill
   (left to the chip, doc/integration.rst, section Fill and density).
 
@@ -164,6 +182,9 @@ Known weaknesses:
 - The hand-off Liberty models have scalar constraint arcs, taken at the
   transition that an sg13g2_buf_4 gives each data input; a slower driver at
   the top needs flat timing with the netlist and SPEF.
+- The GDS streaming and the hand-off views are redone by file dates, not
+  by content as the stages are, so a fresh clone streams the GDS again
+  (seen in the release run of runs record 16).
 - A release run leaves out the kit's extra DRC rules (sign-off drops them at
   a release of over 10,000 cells); they passed in the recording runs
   (records 10, 11 and 16).
@@ -180,12 +201,14 @@ runs the flow through placement (failing on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply),
 holds the placed design to the floorplan and scan targets, shows that check
 failing on a bad input, runs `signoff run --early` on the placed database,
-and runs the four-state reset check and its bad case. It took 18 minutes
-on a clean clone of commit 5447f3c with an empty HOME, beside other runs.
+and runs the four-state reset check and its bad case. It took 13 minutes
+27 seconds on a clean clone of commit 9829361 with an empty HOME, beside
+the release run.
 
-`make signoff` builds everything to GDS (`make final`, about two hours on
-8 threads: synthesis, scan, floorplan, grid, placement, clock tree, global
-route, detailed route, repair on extracted parasitics, clock slew, fill),
+`make signoff` builds everything to GDS (`make final`, 96 minutes on 8
+threads in runs record 16: synthesis, scan, floorplan, grid, placement,
+clock tree, global route, detailed route, repair on extracted parasitics,
+clock slew and skew trim, fill),
 then runs two chains side by side. The base's: its hand-off views,
 `signoff run signoff/pds.toml --record` whole (about 20 minutes, most of it
 DRC), and the own checks, each with its bad case: `own-layout-checks`
@@ -193,9 +216,10 @@ DRC), and the own checks, each with its bad case: `own-layout-checks`
 (scan shift through every chain, four-state reset) and `own-power-checks`
 (idle power). The ECO's (`signoff-eco`): the ECO stage on the routed base
 (`make eco`, doc/eco.rst), its views, `signoff run signoff/pds_eco.toml
---record` and the ECO's own checks. `make release` is the same with
-`--release` in place of `--record` (3 hours 22 minutes from an empty build
-folder, runs record 12).
+--record` and the ECO's own checks. The whole of `make signoff` took 171 minutes from an empty build folder
+in runs record 16. `make release` is the same with `--release` in place of
+`--record` (3 hours 22 minutes from an empty build folder for release 1.0,
+runs record 12).
 `make handoff` writes the views of both revisions (doc/integration.rst).
 Stages are redone only when their inputs' content changes. `HIDDEN` and
 `THREADS` are make variables (default 1 and 8); runs repeat exactly at a
