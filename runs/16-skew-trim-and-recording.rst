@@ -220,6 +220,21 @@ ECO: clock tree (2.770 / 0.465 ns and 2.775 / 0.481 ns), utilization, hold
 buffers, scan shift, four-state reset, idle power, ECO scan order, ECO
 share, clock wires.
 
+A second release run was then started from nothing: a fresh clone of
+9829361 with its build folder linked to a new empty folder, and
+``env -i PATH=$PATH HOME=<empty folder> make release THREADS=8`` at 08:23.
+Its final database was written at 09:42 with SHA-256 080c8edefecc09be,
+bit-identical to the recording run's. By 10:35 it had given::
+
+    SIGNOFF PASS pds: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS pds_eco: 32 passed; not applicable: levels, faults
+
+with every own check of the base passing and its bad cases rejected, and
+the ECO's scan order, scan shift, hold buffer and share checks passing with
+their bad cases. The ECO's idle power, clock wire and clock tree checks
+were still running when the run was stopped for this record's landing, so
+this second release run is not complete.
+
 The CI dry run of 9829361 (.ci/run on a clean clone with an empty HOME)
 exited 0 in 13 minutes 27 seconds.
 
@@ -245,7 +260,8 @@ ECO share of the base's instances                   3%            0.38%
 What this record leaves open
 ----------------------------
 
-- No ``make release`` of 9829361 from an empty build folder.
+- The second release run, from an empty build folder, did not finish
+  (below).
 - The ECO revision's hold slack at the fast corner is +0.020 ns over its
   60 ps uncertainty (release 1.0: +0.058 ns); the ECO repairs hold to its
   20 ps margin.

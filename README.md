@@ -45,7 +45,9 @@ clone (the recording run took 171 minutes from an empty build folder).
 
 Release 1.1's figures come from the recording run of runs record 16:
 `make signoff THREADS=8` in a clone started in an empty build folder
-(every stage built from commit 8c0d91f's files; see Open below), signed off by `signoff run signoff/pds.toml --record` and
+(every stage built from commit 8c0d91f's files: the clone started on
+dfec265 and was fast-forwarded to 8c0d91f during detailed routing, before
+the one changed stage's inputs were hashed; runs record 16), signed off by `signoff run signoff/pds.toml --record` and
 `signoff run signoff/pds_eco.toml --record`. Release 1.0's come from runs
 records 10 and 11 (commit 8134c1e, equal databases to release 1.0's).
 Slack is sign-off's, on extracted parasitics, at the slow (1.08 V, 125 C),
@@ -137,11 +139,15 @@ runs/timing-eco.rst) written from that run; and release 1.1 (commit
 
 Open:
 
-- `make release` of release 1.1 has not been run from an empty build
-  folder: it reused the recording run's stages (runs record 16). The
-  recording run itself started in an empty folder on dfec265 and was
-  fast-forwarded to 8c0d91f during detailed routing, before the one changed
-  stage's inputs were hashed.
+- The passing `make release` of release 1.1 reused the recording run's
+  stages (runs record 16). A second one on a clean clone of 9829361 from an
+  empty build folder rebuilt the final database bit-identical to the
+  recording run's, gave SIGNOFF PASS under the release bars for both
+  configurations (31 and 32 passed), and passed every own check of the base
+  and the ECO's scan order, scan shift, hold buffer and share checks with
+  their bad cases; the ECO's idle power, clock wire and clock tree checks
+  had not finished when it was stopped for this landing, so that run is
+  not complete.
 - Not checked: metal and Activ density, since the block carries no fill
   (left to the chip, doc/integration.rst, section Fill and density).
 
