@@ -2,18 +2,21 @@
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-# Placement, repair and every report time the cells with the flow
-# platform's Liberty (revision 0.1.3), the views that sign-off times with.
-# The kit's own copies (revision 0.1.4) read 0.28 ns later on the worst path
-# of release 1.0. Synthesis still maps with the kit's copy, which keeps the
-# netlist of release 1.0.
-set synth_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
-set cell_views $flow_home/platforms/ihp-sg13g2/lib
+# CELL AND MACRO VIEWS
+# One set of Liberty views, the kit's own (sg13g2_stdcell revision 0.1.4),
+# read by synthesis, every stage, every report, the own checks and the
+# hand-off models, and named by sign-off's corners (signoff/pds.toml).
+set cell_views $kit/sg13g2_stdcell/lib
+set macro_views $kit/sg13g2_sram/lib
 set cell_lib_slow $cell_views/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib_typ $cell_views/sg13g2_stdcell_typ_1p20V_25C.lib
+set cell_lib_fast $cell_views/sg13g2_stdcell_fast_1p32V_m40C.lib
+set synth_lib $cell_lib_slow
 set macro_master RM_IHPSG13_1P_256x48_c2_bm_bist
 set macro_lef $kit/sg13g2_sram/lef/$macro_master.lef
-set macro_lib_slow $kit/sg13g2_sram/lib/${macro_master}_slow_1p08V_125C.lib
+set macro_lib_slow $macro_views/${macro_master}_slow_1p08V_125C.lib
+set macro_lib_typ $macro_views/${macro_master}_typ_1p20V_25C.lib
+set macro_lib_fast $macro_views/${macro_master}_fast_1p32V_m55C.lib
 
 # DESIGN
 set top pds_top
@@ -106,8 +109,6 @@ set tie_share_span 30.0
 set capture_rows 2
 
 # CLOCK TREE
-set cell_lib_fast $cell_views/sg13g2_stdcell_fast_1p32V_m40C.lib
-set macro_lib_fast $kit/sg13g2_sram/lib/${macro_master}_fast_1p32V_m55C.lib
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
@@ -133,6 +134,8 @@ set antenna_margin 30
 
 # FILL AND GDS
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+# The extraction rules that sign-off extracts with (the kit has none).
 set rcx_rules $flow_home/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 set eco_transition 0.8
 set eco_hold_margin 0.020

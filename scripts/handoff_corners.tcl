@@ -6,18 +6,17 @@ proc fail {message} {
 }
 
 # CORNERS
-# corner, cell library, SRAM library. The SRAM has no -40 C view, so the fast
-# corner takes its -55 C one, as the flow does.
-set handoff_corners {
-    slow_1p08V_125C sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C
-    typ_1p20V_25C   sg13g2_stdcell_typ_1p20V_25C   typ_1p20V_25C
-    fast_1p32V_m40C sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C
-}
+# corner, cell library, SRAM library: the views of flow/config.tcl. The SRAM
+# has no -40 C view, so the fast corner takes its -55 C one, as the flow does.
+set handoff_corners [list \
+    slow_1p08V_125C $cell_lib_slow $macro_lib_slow \
+    typ_1p20V_25C   $cell_lib_typ  $macro_lib_typ \
+    fast_1p32V_m40C $cell_lib_fast $macro_lib_fast]
 
 proc read_corner {corner} {
     foreach {name cells macro} $::handoff_corners {
         if {$name ne $corner} continue
-        foreach file [list $::cell_views/$cells.lib $::kit/sg13g2_sram/lib/${::macro_master}_$macro.lib] {
+        foreach file [list $cells $macro] {
             if {![file readable $file]} { fail "cannot read $file" }
             read_liberty -corner $corner $file
         }

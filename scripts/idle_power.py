@@ -12,7 +12,10 @@ LIMIT = 0.15
 COVERAGE_MIN = 0.95
 SCOPE = "pds_tb/dut"
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
-CELL_LIBERTY = os.path.join(KIT, "sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib")
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from views import views  # noqa: E402
+
+CELL_LIBERTY = views()["cell_lib_typ"]
 MACRO = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 MACRO_MODELS = [os.path.join(KIT, "sg13g2_sram/verilog", MACRO + ".v"),
                 os.path.join(KIT, "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v")]

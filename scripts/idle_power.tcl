@@ -1,13 +1,11 @@
 source flow/config.tcl
 
 # DATABASE AND TYPICAL LIBRARIES
-# Power reads sign-off's cell views. The simulation models of the cells are
-# built from the kit's copy, whose functions are written with '!' where the
-# flow platform's use a trailing quote.
+# The typical views of flow/config.tcl, which sign-off's corners name too.
 read_db $::env(POWER_ODB)
 puts "INSTANCES [llength [[ord::get_db_block] getInsts]]"
-read_liberty $cell_views/sg13g2_stdcell_typ_1p20V_25C.lib
-read_liberty $kit/sg13g2_sram/lib/${macro_master}_typ_1p20V_25C.lib
+read_liberty $cell_lib_typ
+read_liberty $macro_lib_typ
 
 # CONSTRAINTS
 set ::clock_tree_built 1

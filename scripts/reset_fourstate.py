@@ -8,6 +8,7 @@ import subprocess
 import sys
 import time
 
+from views import views
 from scan_shift import CELL_MODELS, CELL_PRIMITIVES, KIT, SRAM_MODELS, CheckError, cell_models
 
 KEY = "reset_fourstate"
@@ -85,8 +86,9 @@ def rtl_models(args, sources):
         raise CheckError(f"iverilog cannot read the RTL: {(blocking or errors or ['no message'])[0]}")
     print(f"iverilog: '{UNPACKED_PARAMETER}' at {', '.join(places)}")
 
-    liberty = os.path.join(KIT, "sg13g2_stdcell", "lib", "sg13g2_stdcell_slow_1p08V_125C.lib")
-    macro = os.path.join(KIT, "sg13g2_sram", "lib", "RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib")
+    named = views()
+    liberty = named["cell_lib_slow"]
+    macro = named["macro_lib_slow"]
     elaborated = os.path.join(args.work, "rtl_elaborated.v")
     script = (f"read_liberty -lib {liberty}; read_liberty -lib {macro}; "
               f"read_slang -top pds_top {' '.join(sources)}; "

@@ -8,13 +8,16 @@ import sys
 import textwrap
 from pathlib import Path
 
-KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
-CELL_VIEWS = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2" / "lib"
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from views import ViewsError, views  # noqa: E402
+
 MACRO = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+# Sign-off's corner, and the role whose cell and SRAM views flow/config.tcl
+# names for it (the SRAM has no -40 C view: its -55 C one serves).
 LIBRARIES = {
-    "slow_1p08V_125C": ("sg13g2_stdcell_slow_1p08V_125C", "slow_1p08V_125C"),
-    "typ_1p20V_25C": ("sg13g2_stdcell_typ_1p20V_25C", "typ_1p20V_25C"),
-    "fast_1p32V_m40C": ("sg13g2_stdcell_fast_1p32V_m40C", "fast_1p32V_m55C"),
+    "slow_1p08V_125C": "slow",
+    "typ_1p20V_25C": "typ",
+    "fast_1p32V_m40C": "fast",
 }
 CORNER_ORDER = list(LIBRARIES)
 # Report slacks carry four digits and the run's figures six. The run's own
@@ -212,14 +215,20 @@ puts "sinks written"
 
 
 def macro_sinks(args, run, mode, corner, listed):
-    cells, macro = LIBRARIES[corner]
+    role = LIBRARIES[corner]
+    try:
+        named = views()
+    except ViewsError as error:
+        raise Unreadable(str(error))
+    if named["macro_master"] != MACRO:
+        raise Unreadable(f"flow/config.tcl names the SRAM {named['macro_master']}, this script {MACRO}")
     out = args.work / f"sinks_{mode}_{corner}.tsv"
     script = args.work / f"sinks_{mode}_{corner}.tcl"
     inputs = {
         "database": args.database,
         "corner": corner,
-        "cells": CELL_VIEWS / f"{cells}.lib",
-        "macro": KIT / "sg13g2_sram" / "lib" / f"{MACRO}_{macro}.lib",
+        "cells": named[f"cell_lib_{role}"],
+        "macro": named[f"macro_lib_{role}"],
         "spef": run / "parasitics" / f"{corner}.spef",
         "sdc": run / "timing" / mode / corner / "effective.sdc",
     }

@@ -6,8 +6,34 @@ synth = "build/pds/synth/pds_synth.v"
 odb = "build/pds/eco/pds_eco.odb"
 gds = "build/pds/eco/pds_eco.gds"
 
+# CORNERS AND VIEWS
+# Release 1.2 times every corner with the kit's own cell and SRAM Liberty
+# (sg13g2_stdcell revision 0.1.4), the folders that flow/config.tcl names as
+# cell_views and macro_views for synthesis, every stage, the own checks and
+# the hand-off models (scripts/check_views.py holds the two equal). Only the
+# information run of make timing-lib013 sets other folders, with -D.
+[vars]
+cell_views = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib"
+macro_views = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib"
+
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = "$cell_views/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = "$cell_views/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = "$cell_views/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+lib = { slow = "$macro_views/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib", typical = "$macro_views/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib", fast = "$macro_views/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 # HAND-OFF PIN ORDER, rebuilt by make handoff-eco
 [[rebuilt]]
