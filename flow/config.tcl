@@ -1,5 +1,6 @@
 # KIT
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 # CELL AND MACRO VIEWS
@@ -134,7 +135,6 @@ set antenna_margin 30
 
 # FILL AND GDS
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 # The extraction rules that sign-off extracts with (the kit has none).
 set rcx_rules $flow_home/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 set eco_transition 0.8

@@ -18,21 +18,21 @@ class ViewsError(Exception):
     pass
 
 
-def views():
-    """Return the view names of flow/config.tcl as a dict of strings."""
-    script = "source flow/config.tcl\n" + "".join(f'puts "{name}\\t${name}"\n' for name in NAMES)
+def views(config="flow/config.tcl"):
+    """Return the view names of a flow settings file as a dict of strings."""
+    script = f"source {config}\n" + "".join(f'puts "{name}\\t${name}"\n' for name in NAMES)
     env = dict(os.environ)
     env.setdefault("PDK_ROOT", "/opt/pdk")
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, cwd=ROOT, env=env)
     if result.returncode != 0:
-        raise ViewsError(f"tclsh could not source flow/config.tcl: {result.stderr.strip()}")
+        raise ViewsError(f"tclsh could not source {config}: {result.stderr.strip()}")
     found = {}
     for line in result.stdout.splitlines():
         name, _, value = line.partition("\t")
         found[name] = value
     missing = [name for name in NAMES if not found.get(name)]
     if missing:
-        raise ViewsError(f"flow/config.tcl names no {', '.join(missing)}")
+        raise ViewsError(f"{config} names no {', '.join(missing)}")
     for name in NAMES:
         if name.startswith(("cell_lib", "macro_lib")) and not Path(found[name]).is_file():
             raise ViewsError(f"{name} {found[name]} is missing")
