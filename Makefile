@@ -139,9 +139,16 @@ $(BUILD)/final/inputs.sha: flow/final.tcl $(COMMON) $(FLOW_SDC) $(BUILD)/clocksl
 $(BUILD)/final/pds_final.odb: $(BUILD)/final/inputs.sha
 	$(call openroad_stage,final)
 
-$(BUILD)/final/pds_final.gds: flow/stream.py $(BUILD)/final/pds_final.odb
+$(BUILD)/final/pds_final.def: $(BUILD)/final/pds_final.odb ;
+
+$(BUILD)/final/stream.sha: flow/stream.py $(BUILD)/final/pds_final.def FORCE
+	$(call stamp)
+
+# A failed stream removes the GDS, so that one from earlier inputs is not
+# taken for current.
+$(BUILD)/final/pds_final.gds: $(BUILD)/final/stream.sha
 	$(PYTHON_EXE) flow/stream.py $(BUILD)/final/pds_final.def $@ $(BUILD)/final/pds_final.png \
-		> $(BUILD)/final/stream.log 2>&1 || { tail -20 $(BUILD)/final/stream.log; exit 1; }
+		> $(BUILD)/final/stream.log 2>&1 || { tail -20 $(BUILD)/final/stream.log; rm -f $@; exit 1; }
 
 # CHECKS
 check-floorplan: $(BUILD)/place/pds_place.odb

@@ -39,7 +39,13 @@ if missing:
     sys.exit(f"no layout for {len(missing)} cells: {' '.join(missing[:10])}")
 print(f"{top.name}: {layout.cells()} cells, {top.child_instances()} instances")
 
-layout.write(gds_file)
+# GDS
+# The library and structure headers get no dates, so that one DEF always
+# streams to the same bytes and the hand-off stamp sees no change.
+save = db.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(gds_file, save)
 
 # IMAGE
 view = lay.LayoutView()

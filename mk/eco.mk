@@ -37,9 +37,12 @@ $(ECO_DIR)/pds_eco.odb: $(ECO_DIR)/inputs.sha
 $(ECO_DIR)/pds_eco.def $(ECO_DIR)/pds_eco.v $(ECO_DIR)/pds_eco_max.spef $(ECO_DIR)/pds_eco_min.spef \
 	$(ECO_DIR)/pds_eco_legalized.toml: $(ECO_DIR)/pds_eco.odb ;
 
-$(ECO_DIR)/pds_eco.gds: flow/stream.py $(ECO_DIR)/pds_eco.odb
+$(ECO_DIR)/stream.sha: flow/stream.py $(ECO_DIR)/pds_eco.def FORCE
+	$(call stamp)
+
+$(ECO_DIR)/pds_eco.gds: $(ECO_DIR)/stream.sha
 	$(PYTHON_EXE) flow/stream.py $(ECO_DIR)/pds_eco.def $@ $(ECO_DIR)/pds_eco.png \
-		> $(ECO_DIR)/stream.log 2>&1 || { tail -20 $(ECO_DIR)/stream.log; exit 1; }
+		> $(ECO_DIR)/stream.log 2>&1 || { tail -20 $(ECO_DIR)/stream.log; rm -f $@; exit 1; }
 
 # SIGN-OFF
 signoff-eco: eco

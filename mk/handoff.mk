@@ -57,7 +57,7 @@ VIEWS := $(VIEW_DIR)/pds_top.gds $(VIEW_DIR)/pds_top.v $(VIEW_DIR)/pds_top.lef \
 	$(VIEW_DIR)/pds_top_func.sdc $(VIEW_DIR)/pds_top_shift.sdc
 VIEW_ENV = HANDOFF_ODB=$(VIEW_ODB)
 PIN_ORDER_REFERENCE ?= $(PIN_ORDER)
-PIN_ORDER_OUT ?= $(VIEW_DIR)/pds_top_pin_order.csv
+PIN_ORDER_OUT ?= $(VIEW_LOGS)/pds_top_pin_order.csv
 
 # Runs one view writer into its log and shows the log's end when it fails.
 define view_writer
@@ -91,6 +91,11 @@ $(VIEW_DIR)/pds_top_fast_1p32V_m40C.spef: $(VIEW_DIR)/inputs.sha
 	cp $(VIEW_SOURCE)/$(VIEW_STEM)_min.spef $@
 
 # WRITTEN VIEWS
+# A view read by another writer is an order-only prerequisite of it. Every
+# view comes from the stamped inputs alone, so the stamp decides the redo and
+# the dates of the views themselves never do.
+VIEW_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(VIEW_DIR)/pds_top_$(corner).spef)
+
 $(VIEW_DIR)/pds_top_typ_1p20V_25C.spef: $(VIEW_DIR)/inputs.sha
 	$(call view_writer,$(VIEW_ENV) HANDOFF_SPEF=$@,handoff_spef)
 
@@ -98,18 +103,18 @@ $(VIEW_DIR)/pds_top.lef: $(VIEW_DIR)/inputs.sha
 	$(call view_writer,$(VIEW_ENV) HANDOFF_LEF=$@,handoff_lef)
 
 .PRECIOUS: $(VIEW_LOGS)/port_slews_%.tcl
-$(VIEW_LOGS)/port_slews_%.tcl: $(VIEW_DIR)/pds_top_%.spef
-	$(call view_writer,$(VIEW_ENV) HANDOFF_CORNER=$* HANDOFF_SPEF=$< HANDOFF_SDC=$(VIEW_FUNC_SDC) \
-		HANDOFF_PORT_SLEWS=$@,handoff_port_slews)
+$(VIEW_LOGS)/port_slews_%.tcl: $(VIEW_DIR)/inputs.sha | $(VIEW_DIR)/pds_top_%.spef
+	$(call view_writer,$(VIEW_ENV) HANDOFF_CORNER=$* HANDOFF_SPEF=$(VIEW_DIR)/pds_top_$*.spef \
+		HANDOFF_SDC=$(VIEW_FUNC_SDC) HANDOFF_PORT_SLEWS=$@,handoff_port_slews)
 
-$(VIEW_DIR)/pds_top_%.lib: $(VIEW_DIR)/pds_top_%.spef $(VIEW_LOGS)/port_slews_%.tcl
-	$(call view_writer,$(VIEW_ENV) HANDOFF_CORNER=$* HANDOFF_SPEF=$< HANDOFF_SDC=$(VIEW_FUNC_SDC) \
-		HANDOFF_PORT_SLEWS=$(VIEW_LOGS)/port_slews_$*.tcl HANDOFF_LIBERTY=$@,handoff_liberty)
+$(VIEW_DIR)/pds_top_%.lib: $(VIEW_DIR)/inputs.sha | $(VIEW_DIR)/pds_top_%.spef $(VIEW_LOGS)/port_slews_%.tcl
+	$(call view_writer,$(VIEW_ENV) HANDOFF_CORNER=$* HANDOFF_SPEF=$(VIEW_DIR)/pds_top_$*.spef \
+		HANDOFF_SDC=$(VIEW_FUNC_SDC) HANDOFF_PORT_SLEWS=$(VIEW_LOGS)/port_slews_$*.tcl HANDOFF_LIBERTY=$@,handoff_liberty)
 
-$(VIEW_DIR)/pds_top_func.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(VIEW_DIR)/pds_top_$(corner).spef)
+$(VIEW_DIR)/pds_top_func.sdc: $(VIEW_DIR)/inputs.sha | $(VIEW_SPEFS)
 	$(call view_writer,$(VIEW_ENV) HANDOFF_VIEWS=$(VIEW_DIR) HANDOFF_SDC=$(VIEW_FUNC_SDC) HANDOFF_FLAT_SDC=$@,handoff_sdc)
 
-$(VIEW_DIR)/pds_top_shift.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(VIEW_DIR)/pds_top_$(corner).spef)
+$(VIEW_DIR)/pds_top_shift.sdc: $(VIEW_DIR)/inputs.sha | $(VIEW_SPEFS)
 	$(call view_writer,$(VIEW_ENV) HANDOFF_VIEWS=$(VIEW_DIR) HANDOFF_SDC=$(VIEW_SHIFT_SDC) HANDOFF_FLAT_SDC=$@,handoff_sdc)
 
 $(VIEW_DIR)/SHA256SUMS: $(VIEWS)
@@ -147,12 +152,17 @@ view-check-bad: $(VIEW_DIR)/SHA256SUMS $(VIEW_DIR)/pds_top_pin_order.csv $(LIBER
 	@echo "handoff_check rejected $(LIBERTY_CASE) as expected"
 
 # PIN ORDER
-$(VIEW_DIR)/pds_top_pin_order.csv: $(VIEW_DIR)/inputs.sha scripts/pin_order.tcl
+# The check writes its own copy into the logs, so that the view is written
+# only by its rule.
+$(VIEW_DIR)/pin_order.sha: $(VIEW_DIR)/inputs.sha scripts/pin_order.tcl FORCE
+	$(call stamp)
+
+$(VIEW_DIR)/pds_top_pin_order.csv: $(VIEW_DIR)/pin_order.sha
 	@mkdir -p $(VIEW_LOGS)
 	PIN_ORDER_ODB=$(VIEW_ODB) PIN_ORDER_CSV=$@ $(HANDOFF_OPENROAD) scripts/pin_order.tcl \
 		> $(VIEW_LOGS)/pin_order.log 2>&1 || { tail -5 $(VIEW_LOGS)/pin_order.log; exit 1; }
 
-pin-order-check: $(VIEW_DIR)/inputs.sha
+pin-order-check: $(VIEW_DIR)/pds_top_pin_order.csv
 	@mkdir -p $(VIEW_LOGS)
 	@PIN_ORDER_ODB=$(VIEW_ODB) PIN_ORDER_CSV=$(PIN_ORDER_OUT) PIN_ORDER_REFERENCE=$(PIN_ORDER_REFERENCE) \
 		$(HANDOFF_OPENROAD) scripts/pin_order.tcl > $(VIEW_LOGS)/pin_order_check.log 2>&1; status=$$?; \

@@ -188,9 +188,6 @@ Known weaknesses:
 - The hand-off Liberty models have scalar constraint arcs, taken at the
   transition that an sg13g2_buf_4 gives each data input; a slower driver at
   the top needs flat timing with the netlist and SPEF.
-- The GDS streaming and the hand-off views are redone by file dates, not
-  by content as the stages are, so a fresh clone streams the GDS again
-  (seen in the release run of runs record 16).
 - A release run leaves out the kit's extra DRC rules (sign-off drops them at
   a release of over 10,000 cells); they passed in the recording runs
   (records 10, 11 and 16).
@@ -227,9 +224,12 @@ in runs record 16. `make release` is the same with `--release` in place of
 `--record` (3 hours 22 minutes from an empty build folder for release 1.0,
 runs record 12).
 `make handoff` writes the views of both revisions (doc/integration.rst).
-Stages are redone only when their inputs' content changes. `HIDDEN` and
-`THREADS` are make variables (default 1 and 8); runs repeat exactly at a
-fixed thread count, and a changed `THREADS` rebuilds every stage.
+Stages, the GDS streaming and the hand-off views are redone only when
+their inputs' content changes, so a fresh clone over a current build folder
+redoes nothing. The GDS is written without dates, and one DEF always
+streams to the same bytes. `HIDDEN` and `THREADS` are make variables
+(default 1 and 8); runs repeat exactly at a fixed thread count, and a
+changed `THREADS` rebuilds every stage.
 
 Required tools, as installed on the build machine: `signoff` (the project's
 sign-off command; only its SIGNOFF PASS is a sign-off), Yosys with read_slang,
