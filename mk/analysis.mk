@@ -7,6 +7,8 @@ ARRIVALS_COMPARE ?=
 ARRIVALS_CELL_LIB ?=
 ARRIVALS_MACRO_LIB ?=
 ARRIVALS_THREADS ?= 4
+# with none, the tree stage's clock wire scale (flow/cts.tcl) may be given
+ARRIVALS_CLOCK_WIRE_SCALE ?= 1.0
 ARRIVALS_BAD_CASE := tests/cases/clock_arrivals_broken_line.tsv
 ARRIVALS_BAD_LOG = $(ARRIVALS_OUT)/clock_arrivals_bad.log
 
@@ -19,6 +21,7 @@ clock-arrivals:
 	@mkdir -p $(ARRIVALS_OUT)
 	@rm -f $(ARRIVALS_OUT)/sinks.tsv $(ARRIVALS_OUT)/paths.txt $(ARRIVALS_OUT)/report.txt
 	@ODB=$(ARRIVALS_ODB) SPEF=$(ARRIVALS_SPEF) CELL_LIB=$(ARRIVALS_CELL_LIB) MACRO_LIB=$(ARRIVALS_MACRO_LIB) \
+		CLOCK_WIRE_SCALE=$(ARRIVALS_CLOCK_WIRE_SCALE) \
 		OUT_DIR=$(ARRIVALS_OUT) openroad -no_init -no_splash -exit -threads $(ARRIVALS_THREADS) \
 		scripts/clock_arrivals.tcl > $(ARRIVALS_OUT)/clock_arrivals.log 2>&1 \
 		|| { tail -20 $(ARRIVALS_OUT)/clock_arrivals.log; exit 1; }

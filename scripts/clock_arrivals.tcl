@@ -58,6 +58,16 @@ if {$spef eq "none"} {
     set parasitics "placement estimate"
     source flow/parasitics.tcl
     set_wire_parasitics
+
+    # The tree stage estimates clock wires with a scaled capacitance; the
+    # same scale here shows what that stage saw.
+    set clock_scale [setting CLOCK_WIRE_SCALE 1.0]
+    if {$clock_scale != 1.0} {
+        lassign $clock_wire_rc resistance capacitance
+        set_wire_rc -corner $corner -clock -resistance $resistance \
+            -capacitance [expr {$capacitance * [dict get $corner_capacitance $corner] * $clock_scale}]
+        append parasitics ", clock wire capacitance x$clock_scale"
+    }
     estimate_parasitics -placement
 } else {
     set parasitics "SPEF $spef"

@@ -1,0 +1,88 @@
+Release 1.2, first pass: one set of cell views, the kit's own
+===============================================================
+
+Release 1.1 was mapped with the kit's own standard-cell Liberty (revision
+0.1.4) and placed, repaired, reported and signed off with the flow
+platform's copy (revision 0.1.3). Release 1.2 reads the kit's copy
+everywhere. RTL of 293c4ba, HIDDEN 1, outline, pins, constraints and bench of
+release 1.1.
+
+The two revisions
+-----------------
+
+``make lib-compare`` (scripts/liberty_compare.py) reads both revisions at
+each of the three corners. The results are the same at every corner:
+
+=====================================  ==========================  ==========================
+item                                   0.1.3 (June 2025)           0.1.4 (November 2025)
+=====================================  ==========================  ==========================
+pin capacitance ranges                 412, bounds equal           394 of 412 widened
+sg13g2_sdfrbpq_1 CLK, rise, typical    2.978 to 2.978 fF           2.730 to 3.178 fF
+cells with other timing tables                                     10: a21oi_1, a21oi_2,
+                                                                   a22oi_1, dfrbpq_1, dfrbpq_2,
+                                                                   nand4_1, nor4_2, o21ai_1,
+                                                                   sdfrbp_1, sdfrbp_2
+buffers, delay cells, sg13g2_slgcp_1   same tables                 same tables
+=====================================  ==========================  ==========================
+
+The script keys each timing group by pin, related pin, type, sense and
+condition and compares its tables. It ignores the SDF condition strings,
+which 0.1.4 rewrites in 21 further cells without changing a table. The
+SRAM's Liberty files are the kit's in both releases.
+
+With a range, OpenSTA takes the upper bound for late arrivals and the lower
+one for early arrivals. A clock tree therefore reads later at its latest
+sink and earlier at its earliest, and a hold check between two branches
+loses on both sides.
+
+Release 1.1 on the kit's views
+------------------------------
+
+Release 1.1's final and ECO databases (recording run of runs record 16,
+final SHA-256 080c8edefecc09be, ECO ce2dec5f51f896cd) were timed with the
+new sign-off configurations by ``signoff run signoff/pds.toml --only
+slack,clocks,electrical,power --out ...`` and the same for
+signoff/pds_eco.toml. The timing summaries were written from those runs by
+scripts/timing_summary.py. The own clock check (``make check-clock-tree``)
+and ``make clock-arrivals`` read the same databases with the kit's views.
+
+==================================  =====================  =====================  =====================  =====================
+figure                              base, 0.1.3            base, 0.1.4            ECO, 0.1.3             ECO, 0.1.4
+==================================  =====================  =====================  =====================  =====================
+setup, func, slow                   +0.229                 +0.007                 +0.282                 +0.045
+hold, func and shift, slow          +0.098                 +0.056                 +0.109                 +0.070
+hold, func and shift, typical       +0.070                 +0.037                 +0.072                 +0.042
+hold, func and shift, fast          +0.037                 +0.010                 +0.020                 **-0.009**, 4 ends
+worst transition, slow (limit)      1.121 (1.2)            1.121 (1.2)            0.739 (0.8)            0.745 (0.8)
+clock pin slew, typical (ps)        144.6                  145.5                  145.2                  146.1
+sign-off skew, port skew (ns)       0.443, 0.228           0.443, 0.228           0.458, 0.237           0.458, 0.237
+power, clock power (mW)             51.98, 11.82           52.74, 12.03           51.97, 11.81           52.74, 12.02
+own clock check, insertion, skew    2.770, 0.465           **2.804**, 0.468       2.775, 0.481           **2.808**, 0.486
+==================================  =====================  =====================  =====================  =====================
+
+Setup in shift mode is over 21 ns at every corner, and typical and fast
+setup over 1.1 ns, in all four columns. No pin is over its transition or
+capacitance limit. The worst setup path of the base on 0.1.4 is
+drain[0] to u_linebuf.sram_address[2]; the ECO's is u_interp weight[0][31]
+to group_sum[0][35].
+
+Two classes fail and three move:
+
+- ECO hold at the fast corner, both modes, 4 endpoints. The worst path is
+  a scan path between neighbours (u_linebuf.win_pix[269] to
+  u_linebuf.history[68] SCD). On 0.1.4 its launch clock arrives 23 ps
+  earlier (0.989 against 1.011 ns) and its capture clock 18 ps later
+  (1.202 against 1.184 ns), from the widened CLK pin ranges, and the
+  library hold time moves by 0.4 ps. Every stage that repairs hold (global
+  route, post-route, clock slew, final report, ECO) timed on 0.1.3, so
+  none saw it. Cause reached by the views of every stage.
+- Own clock check insertion, 2.804 and 2.808 ns against 2.8 ns. The skew
+  trim of the clock slew stage aimed at 2.77 ns on 0.1.3 and the late
+  arrivals read 34 ps later on 0.1.4. Cause reached by the clock slew
+  stage's trim timing on the kit's views.
+- Setup falls 0.22 to 0.24 ns, most of it on paths through the changed
+  flip-flops and gates. Cause reached by placement and every repair on the
+  kit's views.
+- Hold at slow and typical falls 30 to 40 ps but stays positive.
+- Power rises 0.76 mW, 0.21 mW of it in the clock network, from the upper
+  capacitance bounds of the switching pins. Both stay inside the goals.
