@@ -385,11 +385,14 @@ for {set round 0} {$round < 5} {incr round} {
 # DELAY CELLS
 # A buf_16 in a delay chain draws about as much power as a tree buffer for
 # 0.1 ns of delay. Every chain of delay buffers that is left, on both clocks
-# and nested ones too, is made again from the kit's delay cells, spread along
-# the chain's old path, and ends on a buffer sized, as the leaves are, to its
-# loads. A buf_2 at the end of a chain once drove half a millimetre, was made
-# larger by the clock slew stage, and moved 3,159 sinks 0.22 ns earlier (run
-# p11b, runs record 15).
+# and nested ones too, is made again from the kit's delay cells, placed
+# together where the old chain began, and ends on a buffer sized, as the
+# leaves are, to its loads, which drives the wire to them. A buf_2 at the end
+# of a chain once drove half a millimetre, was made larger by the clock slew
+# stage, and moved 3,159 sinks 0.22 ns earlier (run p11b, runs record 15).
+# Links spread along the old path left a buf_2 link driving 0.6 mm on its own
+# (0.45 ns), so the shortest make of that chain was still 0.3 ns too long for
+# the balance (run r1, runs record 17).
 # nominal delay of each kind of link at the slow corner (ns)
 set delay_links {sg13g2_dlygate4sd3_1 0.62 sg13g2_dlygate4sd2_1 0.42 sg13g2_dlygate4sd1_1 0.26 sg13g2_buf_2 0.10}
 set delay_end_delay 0.12  ;# ns, the end buffer
@@ -466,10 +469,8 @@ proc size_to_load {inst} {
     }
 }
 
-proc build_chain {name input loads masters from to} {
+proc build_chain {name input loads masters at} {
     set block [ord::get_db_block]
-    lassign $from from_x from_y
-    lassign $to to_x to_y
     set count [llength $masters]
     set net $input
     set cells {}
@@ -479,8 +480,7 @@ proc build_chain {name input loads masters from to} {
         $output setSigType CLOCK
         [$inst findITerm A] connect $net
         [$inst findITerm X] connect $output
-        set share [expr {$count > 1 ? double($index) / ($count - 1) : 1.0}]
-        $inst setLocation [expr {round($from_x + $share * ($to_x - $from_x))}] [expr {round($from_y + $share * ($to_y - $from_y))}]
+        $inst setLocation {*}$at
         $inst setPlacementStatus PLACED
         lappend cells $inst
         set net $output
@@ -492,11 +492,11 @@ proc build_chain {name input loads masters from to} {
     return $cells
 }
 
-# A chain: its name, clock, cells, where it runs, and the makes of it that
+# A chain: its name, clock, cells, where it stands, and the makes of it that
 # were tried, with their delays.
 set chains {}
 set chain_index 0
-proc new_chain {clock input loads from to delay scale} {
+proc new_chain {clock input loads at delay scale} {
     if {$delay < 0.5 * $::delay_end_delay} {
         foreach iterm $loads {
             $iterm disconnect
@@ -504,10 +504,10 @@ proc new_chain {clock input loads from to delay scale} {
         }
         return {}
     }
-    return [make_chain $clock $input $loads $from $to [delay_masters [expr {$delay / $scale}]] {}]
+    return [make_chain $clock $input $loads $at [delay_masters [expr {$delay / $scale}]] {}]
 }
 
-proc make_chain {clock input loads from to masters tried} {
+proc make_chain {clock input loads at masters tried} {
     if {![llength $masters]} {
         foreach iterm $loads {
             $iterm disconnect
@@ -517,8 +517,8 @@ proc make_chain {clock input loads from to masters tried} {
     }
     set name clkdelay_${::chain_index}_$clock
     incr ::chain_index
-    set cells [build_chain $name $input $loads $masters $from $to]
-    return [dict create name $name clock $clock cells $cells from $from to $to tried $tried]
+    set cells [build_chain $name $input $loads $masters $at]
+    return [dict create name $name clock $clock cells $cells at $at tried $tried]
 }
 
 # Cells go with their output nets, once the loads are back on the input.
@@ -562,14 +562,14 @@ foreach inst [$block getInsts] {
     set tail [lindex $links end]
     regexp {_(pix_clk|apb_clk)$} [$inst getName] -> clock
     set delay [expr {[arrival [$tail getName]/X $clock] - [arrival [$inst getName]/A $clock]}]
-    lappend old_chains [list $links $clock $delay [$inst getLocation] [$tail getLocation]]
+    lappend old_chains [list $links $clock $delay [$inst getLocation]]
 }
 set old_links 0
 foreach entry $old_chains {
-    lassign $entry links clock delay from to
+    lassign $entry links clock delay at
     incr old_links [llength $links]
     lassign [destroy_links $links] input loads
-    set chain [new_chain $clock $input $loads $from $to $delay 1.0]
+    set chain [new_chain $clock $input $loads $at $delay 1.0]
     if {[llength $chain]} { lappend chains $chain }
 }
 legalize
@@ -724,7 +724,7 @@ for {set round 0} {$round < 6} {incr round} {
             if {![llength $entry] || ([lindex $entry 3] && $outer_moving)} { lappend kept $chain; continue }
             lassign $entry name next tried
             lassign [destroy_links [dict get $chain cells]] input loads
-            set chain [make_chain $clock $input $loads [dict get $chain from] [dict get $chain to] $next $tried]
+            set chain [make_chain $clock $input $loads [dict get $chain at] $next $tried]
             if {[llength $chain]} {
                 lappend kept $chain
                 foreach cell [dict get $chain cells] { dict set fresh [$cell getName] 1 }
@@ -740,7 +740,7 @@ for {set round 0} {$round < 6} {incr round} {
                 foreach candidate [pad_candidates $net $times $ceiling $floor $fresh] {
                     lassign $candidate iterm room
                     set inst [$iterm getInst]
-                    set chain [new_chain $clock [$iterm getNet] [list $iterm] [$inst getLocation] [$inst getLocation] $room 1.0]
+                    set chain [new_chain $clock [$iterm getNet] [list $iterm] [$inst getLocation] $room 1.0]
                     if {[llength $chain]} { lappend chains $chain; incr pads }
                 }
             }
