@@ -210,3 +210,74 @@ row says so.
        passes on 1,409 clock nets; ``eco-clock-wires-bad`` moves one
        segment by a track. On release 1.1's recording run (runs record
        16) it passed on all 1,348 clock nets and rejected the bad case
+
+Release 1.2 plan
+----------------
+
+The plan of release 1.2, the same block on the kit's current cell Liberty
+(revision 0.1.4) from synthesis to sign-off, was reviewed against release
+1.1's files and both Liberty revisions. Findings L1 to L5 follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - L1
+     - medium
+     - The timing summary named the platform's Liberty folder itself and
+       holds sign-off's sinks to its own timing within 5 ps. After the
+       switch it would stop on the mismatch or write SRAM clock pin
+       figures of the old revision into the insertion table that the
+       integration notes use.
+     - One set of views, named once in flow/config.tcl and read by every
+       stage, report, own check, summary and view writer (scripts/views.py
+       for the Python scripts); sign-off's corners take the same folders.
+       CI fails when a file names the platform's Liberty folder, apart from
+       the information target.
+     - ``make views-check`` and its bad case ``views-check-bad`` in CI;
+       the timing summaries of release 1.1 on the kit's views read the
+       run's sinks within 0.0 ps (runs record 17)
+   * - L2
+     - high
+     - Insertion, skew and clock pin slew are set on the routed wires by
+       the clock slew stage and were close to their bounds in 1.1. Judged
+       at the tree stage, a tree that passes can fail after a whole build.
+       Settings calibrated on 0.1.3 (clock sink slew, leaf bound, delay
+       cell figures, trim aims) would carry over unexamined.
+     - Clock changes are judged on one fixed post-route database by running
+       the clock slew and final stages again, then the own clock check and
+       ``--only clocks``. The 0.1.3 settings are derived again in the first
+       record. The base leaves clock pin slew room for the ECO.
+     - runs record 17 (settings derived again; ``make lib-compare``,
+       ``make clock-arrivals``)
+   * - L3
+     - medium
+     - 0.1.4 lowers early pin capacitance and changes the scan flip-flops'
+       tables, and 1.1's own runs missed hold on SRAM A_ADDR at slow and
+       typical before closure. Measuring hold at fast only finds a slow,
+       typical or shift miss in the recording run.
+     - Hold is measured and targeted at slow, typical and fast in both
+       modes.
+     - runs record 17 (release 1.1 on the kit's views, all three corners
+       and both modes)
+   * - L4
+     - medium
+     - The ECO's hold target of 20 ps over 60 ps was met in 1.1 by 0.1 ps,
+       the ECO repairs at 30 ps while the README said 20, and the sign-off
+       cap of changed cells was still 3% of release 1.0's base.
+     - ECO hold at least 0 over 60 ps at every corner, its repair margin
+       set from the loss measured between its repair and sign-off, and the
+       cap set from the new base's count.
+     - runs record 17
+   * - L5
+     - low
+     - A 0.1.3 comparison run made by hand from signoff/pds.toml without
+       --out empties build/signoff/pds, which the timing summaries read.
+     - ``make timing-lib013`` runs sign-off's default views with -D and its
+       own --out (build/pds/info/lib013).
+     - runs record 17

@@ -86,3 +86,67 @@ Two classes fail and three move:
 - Hold at slow and typical falls 30 to 40 ps but stays positive.
 - Power rises 0.76 mW, 0.21 mW of it in the clock network, from the upper
   capacitance bounds of the switching pins. Both stay inside the goals.
+
+Change: one set of views (commits 951f836, 7d646b6)
+---------------------------------------------------
+
+flow/config.tcl names the kit's cell and SRAM Liberty folders once
+(``cell_views``, ``macro_views``) and every stage, report, own check and
+view writer reads the files below them. scripts/views.py gives the same
+names to the Python scripts (timing summary, idle power, four-state reset).
+Synthesis already mapped with the kit's copy, so the netlist did not
+change. signoff/pds.toml and signoff/pds_eco.toml list the kit's three
+corners with ``lib`` under ``$cell_views`` and the SRAM's Liberty by role
+under ``$macro_views``, two [vars] entries that scripts/check_views.py
+(``make views-check``, in CI) holds equal to flow/config.tcl's. The check
+also fails on any file that names the flow platform's Liberty folder,
+apart from mk/views.mk, whose ``make timing-lib013`` and ``make
+lib-compare`` read that folder for information, and the bad case;
+``make views-check-bad`` shows it failing.
+
+The information run sets the two [vars] with -D. On release 1.1's final
+database it gave sign-off's release 1.1 figures exactly (power 51.981 mW,
+setup +0.22918 ns, hold +0.037408 ns), so sign-off's default views for the
+kit are the folder that -D names.
+
+Run r1
+------
+
+Build folder r1, commit 951f836, ``make signoff THREADS=8`` from an empty
+folder. Synthesis, scan, floorplan and grid came out bit-identical to
+release 1.1's. Placement timed on 0.1.4 ended at +0.005 ns (1.1: +0.075 ns)
+with 647,236 um2 of cells (1.1: 629,152 um2). The tree stage then read
+
+::
+
+    pix_clk  slow corner: 5064 registers, insertion 2.267 to 2.911 ns, skew 0.644 ns
+    slow setup WNS -0.089 ns TNS -0.093 ns, hold WNS 0.077 ns TNS 0.000 ns
+
+against 2.290 to 2.684 ns and 0.393 ns in release 1.1. ``make
+clock-arrivals`` with ``ARRIVALS_SPEF=none ARRIVALS_CLOCK_WIRE_SCALE=1.3``
+on the tree stage's database put 3,149 of the 3,241 sinks outside the
+local gates over 2.80 ns (late arrival with derates), all below
+clkbuf_regs_1_pix_clk. Their path starts with the chain clkdelay_40_pix_clk,
+an sg13g2_buf_2 at (388.8, 200.3) um and its sg13g2_buf_16 end at (763.7,
+442.3) um: the buf_2 drove the 0.6 mm between them alone and took
+0.450 ns. In release 1.1 the same chain's two cells stood 4 um apart. The
+delay cell stage had spread each remade chain along the line from the old
+chain's first cell to its last, and the placement on 0.1.4 put those two
+far apart. The shortest make of the chain (one link and its end) still
+delayed the register tree 0.3 ns past the balance's ceiling of 2.615 ns.
+Run r1 was stopped during global routing.
+
+Change: chain cells together (commit 1237f1d)
+---------------------------------------------
+
+flow/cts.tcl places every cell of a remade chain where the old chain
+began. The end buffer, sized to its loads as before, drives the wire to
+them, so a link's delay stays near its nominal figure.
+
+Run p18 (tree stage on r1's placement, 6 threads):
+
+::
+
+    pix_clk  slow corner: 5064 registers, insertion 2.262 to 2.646 ns, skew 0.384 ns
+    slow setup WNS -0.035 ns TNS -0.037 ns, hold WNS 0.021 ns TNS 0.000 ns
+    hold cells added: 462, 7523 um2
