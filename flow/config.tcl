@@ -138,4 +138,4 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # The extraction rules that sign-off extracts with (the kit has none).
 set rcx_rules $flow_home/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 set eco_transition 0.8
-set eco_hold_margin 0.020
+set eco_extra_hold 0.020  ;# ns, the ECO grade's hold uncertainty over the base's (60 against 40 ps)

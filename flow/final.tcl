@@ -53,8 +53,9 @@ report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt
 
 # ECO CANDIDATES
-# Hold endpoints short of the extra margin at the fast corner
-report_checks -path_delay min -scenes fast -slack_max $eco_hold_margin -group_path_count 1000000 \
+# Hold endpoints that the ECO grade's extra uncertainty would break at the
+# fast corner
+report_checks -path_delay min -scenes fast -slack_max $eco_extra_hold -group_path_count 1000000 \
     -endpoint_path_count 1 -format end -digits 3 > $stage_dir/hold_margin.rpt
 set thin_hold [regexp -all -line {^\S+ \(\S+\)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+ \(\S+\)$} [exec cat $stage_dir/hold_margin.rpt]]
 
@@ -74,7 +75,7 @@ foreach inst [$block getInsts] {
     if {![string match sg13g2_fill_* [[$inst getMaster] getName]]} { incr instances }
 }
 puts $file [format "nets over %.1f ns of transition: %d" $eco_transition [dict size $slow_nets]]
-puts $file [format "hold endpoints under %.0f ps of slack at the fast corner: %d" [expr {$eco_hold_margin * 1000}] $thin_hold]
+puts $file [format "hold endpoints under %.0f ps of slack at the fast corner: %d" [expr {$eco_extra_hold * 1000}] $thin_hold]
 puts $file [format "instances without fill: %d, ECO cap of 3%%: %d" $instances [expr {$instances * 3 / 100}]]
 close $file
 puts [exec cat $report]

@@ -59,12 +59,13 @@ sdc = ["constraints/pds_eco_shift.sdc"]
 start = "build/pds/final/pds_final.odb"
 keep = ["clock_tree", "logic", "pins", "pin_order", "outline", "placement"]
 
-# The cap is 3% of the base's 41,276 instances without fill (runs record 09):
-# 41,276 x 0.03 = 1,238.3, rounded down to 1,238.
+# The cap is 3% of the base's cells. Sign-off's placed cells of the ECO
+# database less the added ones are the base's count, so the share follows
+# whichever base the ECO was made on (release 1.0 fixed 1,238 cells).
 [[goal]]
-figure = "eco_cells_changed"
-value = "cells_added + cells_resized"
-max = 1238
+figure = "eco_cells_changed_percent"
+value = "100 * (cells_added + cells_resized) / (placed_cells - cells_added)"
+max = 3.0
 
 [[goal]]
 figure = "cells_removed"
