@@ -150,3 +150,57 @@ Run p18 (tree stage on r1's placement, 6 threads):
     pix_clk  slow corner: 5064 registers, insertion 2.262 to 2.646 ns, skew 0.384 ns
     slow setup WNS -0.035 ns TNS -0.037 ns, hold WNS 0.021 ns TNS 0.000 ns
     hold cells added: 462, 7523 um2
+
+The tree stage's database of p18 is bit-identical to that of the later
+whole build at 8 threads (runs below), so p18's later stages preview that
+build's. Run p18 went on at 8 threads from global routing, by hand, stage
+by stage:
+
+==============================  ======================================  ======================================
+stage                           release 1.1 (record 16, 0.1.3)          p18 (0.1.4)
+==============================  ======================================  ======================================
+placement, worst slack          +0.075 ns, 629,152 um2                  +0.005 ns, 647,236 um2
+tree stage, slow setup WNS      +0.058 ns                               -0.035 ns
+global route, before repair     -1.044 ns                               -0.941 ns
+global route, after repair      -0.258 ns (TNS -3.86 ns)                -0.645 ns (TNS -12.97 ns)
+routed and extracted            +0.258 ns                               -0.543 ns (one endpoint), next +0.117 ns
+post-route slew and cap misses  20, 36 SRAM inputs buffered             147, 124 SRAM inputs buffered
+skew trim (estimate)            6 steps, 2.311 to 2.767 ns              4 steps, 2.351 to 2.794 ns
+final, slow setup WNS           +0.229 ns                               **-0.018 ns**
+own clock check                 2.305 to 2.770 ns, 0.465 ns             2.353 to 2.788 ns, 0.435 ns (pass)
+instances without fill          40,055                                  41,960
+==============================  ======================================  ======================================
+
+The routed miss (u_linebuf.age_word[54], three sg13g2_buf_1 in a row
+driving 0.10 to 0.23 pF with up to 1.16 ns of slew) was mended by the
+post-route stage's slew repair. The final miss is u_linebuf.sram_address[5]
+from drain[0]:
+
+::
+
+     4    0.231    0.376    0.423    7.124 ^ place12161/X (sg13g2_buf_4)
+     8    0.195    0.622    0.654    7.779 ^ fanout26684/X (sg13g2_buf_2)
+     1    0.200    0.642    0.555    9.024 ^ place12058/X (sg13g2_buf_2)
+                   0.658    0.083    9.107 ^ u_linebuf.sram_address[5]$_DFFE_PP_/D (sg13g2_sdfrbpq_2)
+                           -0.500    9.089   library setup time
+                                    -0.018   slack (VIOLATED)
+
+Two buf_2 drive 0.2 pF of routed wire each, under the slew repair's bound,
+and the register's setup time grows with the 0.66 ns slew at D. No stage
+after global routing repaired setup.
+
+The global route read 0.39 ns worse than in release 1.1, and its worst
+path had 14 sg13g2_buf_1 rebuffer cells in series (1.5 ns). A trial on
+p18's global-route database removed every chained rebuffer cell (168) and
+repaired again: -0.613 ns against -0.645 ns, and a 14-cell chain came back.
+The trial is runs/17-rebuffer-trial.tcl, run as a stage would be
+(``BUILD_DIR=build/pds STAGE_DIR=... THREADS=6 openroad -exit
+runs/17-rebuffer-trial.tcl``) on p18's folder. The chains were left alone.
+
+Change: setup repair after routing (commit 0dead76)
+---------------------------------------------------
+
+flow/postroute.tcl runs ``repair_timing -setup`` with the flow's 0.05 ns
+setup margin on the extracted parasitics, after its slew repair and before
+its hold repair. Changed cells are legalized and their nets rerouted with
+the stage's other changes.
