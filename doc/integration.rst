@@ -81,6 +81,13 @@ typical      sg13g2_stdcell_typ_1p20V_25C     typ_1p20V_25C              nominal
 fast         sg13g2_stdcell_fast_1p32V_m40C   fast_1p32V_m55C            min RC (x 0.88)
 ============ ================================ ========================== ==================
 
+From release 1.2 the cell views of every corner are the kit's own Liberty
+files, revision 0.1.4 (``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib``),
+and the SRAM's are the kit's (``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib``).
+Sign-off, every flow stage and the timing models read the same files.
+Releases 1.0 and 1.1 were signed off on the flow platform's copy of the cell
+Liberty, revision 0.1.3.
+
 All three SPEF files are extracted from the final layout with
 IHP_rcx_patterns.rules of the flow's IHP platform. That deck is nominal only,
 so the slow and fast files scale its capacitance, as sign-off does. The SRAM

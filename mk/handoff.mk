@@ -20,7 +20,7 @@ ECO_REVISION = REVISION=eco VIEW_SOURCE=$(HANDOFF_ECO_SOURCE) VIEW_STEM=pds_eco 
 
 .PHONY: handoff handoff-base handoff-eco handoff-check-bad handoff-views view-check view-check-bad \
 	pin-order-check pin-order-base pin-order-eco pin-order-update pin-order-bad \
-	timing-summary-base timing-summary-eco timing-summary-bad handoff-bad-cases
+	timing-summary-base timing-summary-eco timing-summary-bad handoff-bad-cases handoff-compare
 
 # REVISIONS
 handoff: handoff-base handoff-eco
@@ -236,3 +236,15 @@ handoff-bad-cases:
 		if $(HANDOFF_MAKE) $$target > $(HANDOFF_DIR)/$$target.log 2>&1; then result=passed; else result=FAILED; status=1; fi; \
 		printf '%-20s %-7s %s\n' $$target $$result "$$(tail -1 $(HANDOFF_DIR)/$$target.log)"; \
 	done; exit $$status
+
+# COMPARISON WITH AN EARLIER RELEASE
+# Port by port, the base revision's timing models against those of another
+# build's base revision (HANDOFF_OLD, its handoff/base folder): input pin
+# capacitance, setup and hold, clock to output at 20 fF, clock tree paths.
+HANDOFF_OLD ?=
+handoff-compare:
+	@test -n "$(HANDOFF_OLD)" || { echo "set HANDOFF_OLD to the other build's handoff/base folder"; exit 1; }
+	@for corner in $(HANDOFF_CORNERS); do \
+		echo "corner $$corner"; \
+		python3 scripts/handoff_compare.py $(HANDOFF_OLD)/pds_top_$$corner.lib $(HANDOFF_DIR)/base/pds_top_$$corner.lib || exit 1; \
+	done
