@@ -244,6 +244,13 @@ read_spef -corner slow $stage_dir/pds_postroute_max.spef
 read_spef -corner fast $stage_dir/pds_postroute_min.spef
 repair_design -max_utilization $max_utilization -slew_margin $signal_slew_margin -cap_margin $signal_slew_margin
 
+# SETUP REPAIR
+# The skew trim moves clock arrivals by up to 0.1 ns without looking at the
+# data paths: on run p18 it took u_linebuf.sram_address[5] from +0.088 ns on
+# the post-route extraction to -0.018 ns at the final stage (runs record 17).
+# No later stage repairs setup.
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+
 # HOLD REPAIR
 # The clock buffers made larger here come earlier, and the rerouted nets
 # change too: on run p12 two SRAM address inputs were left 5 ps short of

@@ -104,12 +104,6 @@ read_spef -corner slow $stage_dir/pds_route_max.spef
 read_spef -corner fast $stage_dir/pds_route_min.spef
 repair_design -max_utilization $max_utilization -slew_margin $postroute_slew_margin -cap_margin $postroute_slew_margin
 
-# SETUP REPAIR
-# No later stage repairs setup, and routed wires load some long nets well
-# past the global route's estimate: on run p18 a buf_2 on 0.2 pF into an SRAM
-# address register left the final stage at -0.018 ns (runs record 17).
-repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
-
 # HOLD REPAIR
 # Routed wires shift hold at the SRAM data inputs, which need about 1 ns.
 unset_dont_use $hold_cells
