@@ -197,10 +197,18 @@ The trial is runs/17-rebuffer-trial.tcl, run as a stage would be
 (``BUILD_DIR=build/pds STAGE_DIR=... THREADS=6 openroad -exit
 runs/17-rebuffer-trial.tcl``) on p18's folder. The chains were left alone.
 
-Change: setup repair after routing (commit 0dead76)
----------------------------------------------------
+Change: setup repair after the skew trim (commits 0dead76, 619e57d)
+--------------------------------------------------------------------
 
-flow/postroute.tcl runs ``repair_timing -setup`` with the flow's 0.05 ns
-setup margin on the extracted parasitics, after its slew repair and before
-its hold repair. Changed cells are legalized and their nets rerouted with
-the stage's other changes.
+A first try (0dead76) ran ``repair_timing -setup`` in the post-route stage.
+On p18 it found no violation (``RSZ-0098 No setup violations found``) and
+left that stage's database bit-identical, because the path was still at
++0.088 ns on the post-route extraction. The loss came in the clock slew
+stage, whose skew trim moved clock arrivals by up to 0.1 ns without looking
+at the data paths (here wire24991 from buf_16 to buf_8,
+clkbuf_4_0_0_pix_clk_gated_regs from buf_8 to buf_16, and two delay cells).
+Commit 619e57d takes the post-route repair out and runs ``repair_timing
+-setup`` with the flow's 0.05 ns setup margin in the clock slew stage,
+after the trim and the signal slew repair and before its hold repair.
+Changed cells are legalized and their nets rerouted with the stage's other
+changes.
