@@ -16,6 +16,7 @@ read_spef -corner fast $stage_dir/pds_postroute_min.spef
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
+set_wire_parasitics
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
 
 # CLOCK SLEW
