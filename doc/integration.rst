@@ -43,6 +43,32 @@ record 16):
   its clock insertion equals the base's within the coupling of changed
   neighbours (own check: 2.775 ns latest, skew 0.481 ns).
 
+Release 1.1 on the kit's current cell views
+-------------------------------------------
+
+Release 1.1 was signed off on the flow platform's copy of the cell Liberty
+(revision 0.1.3). A chip that times release 1.1's views or netlist with the
+kit's own copy (revision 0.1.4) sees the figures below, from a partial
+sign-off of release 1.1's databases on the kit's views (runs record 17).
+Release 1.2 moves the block and its views to 0.1.4 and is not released
+yet.
+
+=====================================  ======================  ======================
+figure (base revision)                 0.1.3 (release 1.1)     0.1.4
+=====================================  ======================  ======================
+setup, func, slow                      +0.229 ns               +0.007 ns
+hold, fast                             +0.037 ns               +0.010 ns
+pix_clk mean latency, slow             2.424 ns                2.423 ns
+pix_clk mean latency, typical, fast    1.568, 1.075 ns         1.567, 1.073 ns
+port skew on pix_clk                   0.228 ns                0.228 ns
+clock pin slew, typical                144.6 ps                145.5 ps
+power on the workload, clock power     51.98, 11.82 mW         52.74, 12.03 mW
+=====================================  ======================  ======================
+
+The ECO revision reads -0.009 ns of hold at the fast corner on 0.1.4 (four
+scan paths between neighbouring registers), so a chip on 0.1.4 should take
+the base revision of release 1.1 or wait for release 1.2.
+
 Hand-off views
 --------------
 

@@ -28,20 +28,42 @@ three and a half hours).
 pins, pin order, constraints and bench, with the hold and transition ECO
 applied again on the new base. **Release 1.1 is commit 9829361.**
 `make release THREADS=8` on a clean clone of 9829361, with an empty HOME
-and its build folder linked to that of the recording run below (every
-stage there was built from an empty folder with this commit's inputs, so
-make redid only the GDS streaming and the views, whose rules go by file
-dates), gave SIGNOFF PASS under sign-off's release bars for
-`signoff/pds.toml` (31 passed) and `signoff/pds_eco.toml` (32 passed), with
-every own check passing and every bad case rejected (runs record 16).
-Every target of release 1.1 is met: 51.98 mW on the workload (target
-55.0), 11.82 mW of clock network power (15.0), pix_clk insertion 2.770 ns
-and skew 0.465 ns (2.8 and 0.5), and the flow's final worst setup path
-equal to sign-off's on the same endpoint. Release 1.1 is rebuilt from its
-commit with `git checkout 9829361` and `make release THREADS=8` in a clean
-clone (the recording run took 171 minutes from an empty build folder).
+and its build folder linked to that of its recording run, gave SIGNOFF PASS
+under sign-off's release bars for `signoff/pds.toml` (31 passed) and
+`signoff/pds_eco.toml` (32 passed), with every own check passing and every
+bad case rejected (runs record 16). A `make signoff THREADS=8` on a clean
+clone of 083ec98 (release 1.1 with later documents) from an empty build
+folder and with an empty HOME, reported with the release 1.2 job, exited 0
+in 88 minutes with SIGNOFF PASS of both configurations (30 and 31 passed),
+every own check passing, and its final and ECO databases bit-identical to
+record 16's. Release 1.1 was signed off on the flow platform's copy of the
+cell Liberty, revision 0.1.3. It is rebuilt from its commit with
+`git checkout 9829361` and `make release THREADS=8` in a clean clone.
+
+**Release 1.2 is not named yet.** It is the same block on the kit's own
+cell Liberty (revision 0.1.4) from synthesis to sign-off and the views,
+with both revisions closed again on it (runs record 17). Timed on 0.1.4,
+release 1.1's ECO revision misses hold at the fast corner by 9 ps and its
+base reads 2.804 ns of insertion in the own clock check (limit 2.8 ns).
+The flow now reads one set of views everywhere, and three causes were
+fixed on the way (record 17). On the current flow, run p18 (its stages run
+by hand on one placement) meets setup (+0.124 ns), hold at every corner
+and mode (+0.043 ns fast), clock pin slew (118.3 ps), insertion and skew
+(2.793 ns, 0.436 ns) and clock power (14.41 mW), but draws 55.91 mW on the
+workload against the 55.0 mW goal. That miss is open in signoff/pending,
+as the first attempt on it. No whole `make signoff` of the current commit
+from an empty build folder has finished yet.
 
 ## Targets and results
+
+Liberty revisions: release 1.0's flow timed with the kit's copy (0.1.4) and
+its sign-off with the flow platform's (0.1.3); release 1.1 read 0.1.3 after
+synthesis and was signed off on it; the current flow and sign-off read the
+kit's 0.1.4 everywhere. The current flow's figures come from run p18 of
+runs record 17 (its stages run by hand on one placement, commit f37752f's
+scripts) and a partial sign-off of its base, `signoff run signoff/pds.toml
+--only slack,clocks,electrical,power`; its rows marked "not run" have no
+figure yet, and its ECO revision has not been made.
 
 Release 1.1's figures come from the recording run of runs record 16:
 `make signoff THREADS=8` in a clone started in an empty build folder
@@ -56,32 +78,32 @@ marked.
 
 ### Base revision
 
-| target | limit | release 1.0 (record 10) | release 1.1 (record 16) |
-|---|---|---|---|
-| pixel clock, setup | 7.518 ns | +0.201 ns (func, slow) | +0.229 ns (func, slow) |
-| hold | 40 ps uncertainty | +0.064 ns (fast) | +0.037 ns (fast), +0.098 ns (slow) |
-| core net transition | 1.2 ns | 0 pins over | 0 pins over, worst 1.121 ns (slow); SRAM inputs 0.251 of 0.476 ns (typical) |
-| power on the workload, typical | 55.0 mW (1.1 goal) | 59.32 mW | 51.98 mW |
-| clock network power | 15.0 mW (1.1 goal) | 18.56 mW | 11.82 mW |
-| sequential / combinational / SRAM power | | 28.61 / 11.23 / 0.92 mW | 28.50 / 10.74 / 0.92 mW |
-| pix_clk insertion, skew (own check, slow, extracted, late arrivals) | 2.8 ns, 0.5 ns (1.0: 3.0, 0.6) | 2.370 to 2.931 ns, 0.561 ns | 2.305 to 2.770 ns, 0.465 ns |
-| pix_clk latency and skew (sign-off, slow, mean of early and late) | | | mean 2.424 ns, skew 0.443 ns |
-| clock pin slew | 150 ps (typical) | 145.2 ps | 144.6 ps |
-| flow's final setup against sign-off's, worst func path, slow | within 0.05 ns (1.1) | 0.27 ns apart | +0.229 and +0.229 ns, same endpoint (u_linebuf.sram_address[2]) |
-| throughput | at least 0.9999 pixel/cycle | 1.000000 | 1.000000 |
-| latency | at most 2 lines + 28 cycles (4924) | 4924 cycles at W = 2448 | 4924 cycles |
-| size | about 31,000 cells (estimate), HIDDEN 1 to 3 | 29,075 synthesized, 41,264 placed | 29,075 synthesized, 40,043 placed |
-| cell area | | 714,678 um2 | 681,668 um2 |
-| outline | width 1.6 times height, die 2,695,000 to 2,775,000 um2 | 2,098.56 x 1,311.66 um, 2,752,597 um2 | same |
-| utilization (own check) | 53% | 52.6% at the floorplan | 52.6% at the floorplan |
-| hold buffers (own check) | under 8% of cell area | 696 cells, 1.59% | 640 cells, 10,395 um2, 1.52% |
-| idle power (own check) | at most 15% of the workload's | 6.2% | 1.859 of 51.914 mW, 3.6% |
-| IR drop | 3% | 0.19% | 0.10% |
-| DRC, LVS, antennas | clean | clean | clean (0 deck markers, LVS pass, 0 antenna nets) |
-| scan shift (own check) | every chain | 8 chains, 7 x 723 + 469 | 8 chains, 7 x 723 + 469, on the final netlist |
-| four-state reset (own check) | no control output unknown | passed | passed on elaborated RTL and the final netlist |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | passed (sign-off run) |
-| coverage | 90% of lines and branches | 100% and 100% | passed (sign-off run) |
+| target | limit | release 1.0 (record 10) | release 1.1 (record 16) | current flow, run p18 (record 17) |
+|---|---|---|---|---|
+| pixel clock, setup | 7.518 ns | +0.201 ns (func, slow) | +0.229 ns (func, slow) | +0.124 ns (func, slow) |
+| hold | 40 ps uncertainty | +0.064 ns (fast) | +0.037 ns (fast), +0.098 ns (slow) | +0.043 ns (fast), +0.071 ns (typical), +0.125 ns (slow), both modes |
+| core net transition | 1.2 ns | 0 pins over | 0 pins over, worst 1.121 ns (slow); SRAM inputs 0.251 of 0.476 ns (typical) | 0 pins over (slow, typical, fast) |
+| power on the workload, typical | 55.0 mW (1.1 goal) | 59.32 mW | 51.98 mW | **55.91 mW** (goal missed, pending) |
+| clock network power | 15.0 mW (1.1 goal) | 18.56 mW | 11.82 mW | 14.41 mW |
+| sequential / combinational / SRAM power | | 28.61 / 11.23 / 0.92 mW | 28.50 / 10.74 / 0.92 mW | 28.65 / 11.93 / 0.92 mW |
+| pix_clk insertion, skew (own check, slow, extracted, late arrivals) | 2.8 ns, 0.5 ns (1.0: 3.0, 0.6) | 2.370 to 2.931 ns, 0.561 ns | 2.305 to 2.770 ns, 0.465 ns | 2.358 to 2.793 ns, 0.436 ns |
+| pix_clk latency and skew (sign-off, slow, mean of early and late) | | | mean 2.424 ns, skew 0.443 ns | mean 2.430 ns, skew 0.411 ns |
+| clock pin slew | 150 ps (typical) | 145.2 ps | 144.6 ps | 118.3 ps |
+| flow's final setup against sign-off's, worst func path, slow | within 0.05 ns (1.1) | 0.27 ns apart | +0.229 and +0.229 ns, same endpoint (u_linebuf.sram_address[2]) | +0.124 and +0.124 ns, same endpoint (u_dolp.out_dolp[4]) |
+| throughput | at least 0.9999 pixel/cycle | 1.000000 | 1.000000 | not run |
+| latency | at most 2 lines + 28 cycles (4924) | 4924 cycles at W = 2448 | 4924 cycles | not run |
+| size | about 31,000 cells (estimate), HIDDEN 1 to 3 | 29,075 synthesized, 41,264 placed | 29,075 synthesized, 40,043 placed | not run |
+| cell area | | 714,678 um2 | 681,668 um2 | not run |
+| outline | width 1.6 times height, die 2,695,000 to 2,775,000 um2 | 2,098.56 x 1,311.66 um, 2,752,597 um2 | same | not run |
+| utilization (own check) | 53% | 52.6% at the floorplan | 52.6% at the floorplan | not run |
+| hold buffers (own check) | under 8% of cell area | 696 cells, 1.59% | 640 cells, 10,395 um2, 1.52% | not run |
+| idle power (own check) | at most 15% of the workload's | 6.2% | 1.859 of 51.914 mW, 3.6% | not run |
+| IR drop | 3% | 0.19% | 0.10% | not run |
+| DRC, LVS, antennas | clean | clean | clean (0 deck markers, LVS pass, 0 antenna nets) | not run |
+| scan shift (own check) | every chain | 8 chains, 7 x 723 + 469 | 8 chains, 7 x 723 + 469, on the final netlist | not run |
+| four-state reset (own check) | no control output unknown | passed | passed on elaborated RTL and the final netlist | not run |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | passed (sign-off run) | not run |
+| coverage | 90% of lines and branches | 100% and 100% | passed (sign-off run) | not run |
 
 The 31,000 cells of the statement of work were an estimate. HIDDEN = 1 is
 the smallest setting, so the planned size is corrected in doc/plan.rst
@@ -137,17 +159,35 @@ rejected; runs/signoff.csv and both timing summaries (runs/timing-base.rst,
 runs/timing-eco.rst) written from that run; and release 1.1 (commit
 9829361, `make release`, runs record 16).
 
+Release 1.2, closed so far (runs record 17): one set of cell and SRAM views,
+the kit's own, named once in flow/config.tcl and read by synthesis, every
+stage, every report, the own checks, the timing summaries and the hand-off
+models, with sign-off's three corners listing the same files
+(`make views-check` and its bad case in CI); release 1.1 timed on those
+views; the information run on sign-off's default views
+(`make timing-lib013`, its own output folder); the Liberty comparison of
+the two revisions (`make lib-compare`); the clock arrival analysis of runs
+records 15 to 17 as a committed target (`make clock-arrivals`); GDS
+streaming and hand-off views redone by content, the GDS written without
+dates; the ECO's cap set as a share of its base; delay chains whose cells
+stand together (tree stage); setup repaired after the skew trim (clock
+slew stage).
+
 Open:
 
-- The passing `make release` of release 1.1 reused the recording run's
-  stages (runs record 16). A second one on a clean clone of 9829361 from an
-  empty build folder rebuilt the final database bit-identical to the
-  recording run's, gave SIGNOFF PASS under the release bars for both
-  configurations (31 and 32 passed), and passed every own check of the base
-  and the ECO's scan order, scan shift, hold buffer and share checks with
-  their bad cases; the ECO's idle power, clock wire and clock tree checks
-  had not finished when it was stopped for this landing, so that run is
-  not complete.
+- Release 1.2: power on the workload, 55.91 mW on run p18 against the
+  55.0 mW goal (first attempt, signoff/pending). Against release 1.1 on the
+  same views the clock network draws 2.4 mW more: the ungated register
+  tree is one level deeper and its level above the leaves holds 117 buffers
+  at 3.20 mW (1.1: 115 at 1.92 mW), with 194 sg13g2_buf_16 in the tree
+  against 78 (`make power-breakdown`, runs record 17). The clock pin slew
+  is 118.3 ps, well under 150 ps, so the tree's slew bounds, set on 0.1.3,
+  are the next thing to derive again.
+- Release 1.2: no whole `make signoff` of the current commit from an empty
+  build folder has finished, so the ECO revision on the kit's views, the
+  function, equivalence, layout and deck checks of the new base, the own
+  checks other than the clock tree, runs/signoff.csv and the timing
+  summaries are still release 1.1's. No `make release` of 1.2.
 - Not checked: metal and Activ density, since the block carries no fill
   (left to the chip, doc/integration.rst, section Fill and density).
 
@@ -157,8 +197,10 @@ Known weaknesses:
   1.1's base and by 4.8 ps in its ECO revision (release 1.0: 4.8 ps in the
   base).
 - Release 1.1's ECO revision holds 20 ps of hold slack at the fast corner
-  over its 60 ps uncertainty, against 58 ps in release 1.0: the ECO stage
-  repairs hold to its 20 ps margin and no further.
+  over its 60 ps uncertainty, against 58 ps in release 1.0. The ECO stage
+  repairs hold with 30 ps of margin (flow/eco_config.tcl); its repair read
+  +0.032 ns and sign-off +0.020 ns on release 1.1 (runs record 16), and on
+  the kit's views that revision reads -0.009 ns (runs record 17).
 - The flow's final stage reports 8 nets over 0.8 ns of transition for the
   ECO to repair, against 4 in release 1.0 (runs record 16); the ECO
   repaired them all.
@@ -167,11 +209,11 @@ Known weaknesses:
   on record 16's run it needed six steps. A tree far off would need more
   steps than its 40, and each resized cell is rerouted.
 - Release 1.0's flow timed the cells with the kit's Liberty copy (revision
-  0.1.4), while sign-off times with the flow platform's copy (revision
+  0.1.4), while its sign-off timed with the flow platform's copy (revision
   0.1.3). On the 1.0 final database with sign-off's SPEF the two read the
-  worst path at -0.067 and +0.201 ns (runs record 14), which is the whole
-  gap that an earlier note put down to the flow's extraction. The flow now
-  reads sign-off's views.
+  worst path at -0.067 and +0.201 ns (runs record 14). Release 1.1 read
+  0.1.3 after synthesis; the current flow and sign-off read 0.1.4
+  everywhere (runs record 17).
 - Release 1.0's flow timed the reset pins through the scan_mode bypass
   under the functional bound, a path that neither sign-off mode times, and
   repaired it with sg13g2_buf_16. The flow constraints no longer do.
@@ -198,7 +240,9 @@ The test command, which CI runs from `.ci/run`:
 
     make ci
 
-It checks that the committed cases equal the model's output, runs
+It checks that the committed cases equal the model's output, holds every
+file to one set of cell views (`make views-check`, and its bad case),
+shows the clock arrival report refusing a broken table, runs
 `signoff run signoff/pds.toml --only lock,design,bench,coverage,mutants`,
 runs the flow through placement (failing on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply),
@@ -224,6 +268,12 @@ in runs record 16. `make release` is the same with `--release` in place of
 `--record` (3 hours 22 minutes from an empty build folder for release 1.0,
 runs record 12).
 `make handoff` writes the views of both revisions (doc/integration.rst).
+For study, `make clock-arrivals` lists every pix_clk sink's arrival by
+subtree and branch, `make lib-compare` compares the two cell Liberty
+revisions, `make timing-lib013` times the final database on sign-off's
+default views for the kit (revision 0.1.3) into build/pds/info/lib013, and
+`make handoff-compare HANDOFF_OLD=...` compares the base's timing models
+with another build's.
 Stages, the GDS streaming and the hand-off views are redone only when
 their inputs' content changes, so a fresh clone over a current build folder
 redoes nothing. The GDS is written without dates, and one DEF always
