@@ -212,3 +212,67 @@ Commit 619e57d takes the post-route repair out and runs ``repair_timing
 after the trim and the signal slew repair and before its hold repair.
 Changed cells are legalized and their nets rerouted with the stage's other
 changes.
+
+Run p18 after the setup repair
+------------------------------
+
+p18's post-route database was kept (the post-route stage with and without
+its setup repair gave the same bytes), and the clock slew and final stages
+of commit f37752f were run on it at 6 threads. The skew trim took the same
+four steps, and the stage's setup repair then found three endpoints under
+the margin and resized one cell:
+
+::
+
+    skew trim: pix_clk sinks 2.070 to 2.853 ns before, 2.351 to 2.794 ns after 4 steps (estimate on the post-route wires)
+    [INFO RSZ-0094] Found 3 endpoints with setup violations.
+    slow setup WNS 0.124 ns TNS 0.000 ns, hold WNS 0.125 ns TNS 0.000 ns
+    fast setup WNS 1.642 ns TNS 0.000 ns, hold WNS 0.040 ns TNS 0.000 ns
+    nets over 0.8 ns of transition: 0
+
+The own clock check (``make check-clock-tree``) and ``signoff run
+signoff/pds.toml --only slack,clocks,electrical,power`` with its own --out
+read the final database:
+
+=====================================  ==========================  ==========================  ==========================
+figure                                 release 1.1, 0.1.3          release 1.1 on 0.1.4        p18 (0.1.4)
+=====================================  ==========================  ==========================  ==========================
+setup, func, slow                      +0.229 ns                   +0.007 ns                   +0.124 ns
+hold, fast / typical / slow            +0.037 / +0.070 / +0.098    +0.010 / +0.037 / +0.056    +0.043 / +0.071 / +0.125
+flow's final against sign-off's        same endpoint, equal        \-                          out_dolp[4], +0.124 both
+clock pin slew, typical                144.6 ps                    145.5 ps                    118.3 ps
+sign-off skew, port skew               0.443, 0.228 ns             0.443, 0.228 ns             0.411, 0.211 ns
+own clock check                        2.305 to 2.770, 0.465 ns    2.336 to 2.804, 0.468 ns    2.358 to 2.793, 0.436 ns
+power, clock power                     51.98, 11.82 mW             52.74, 12.03 mW             **55.91**, 14.41 mW
+sequential, combinational              28.50, 10.74 mW             28.58, 11.21 mW             28.65, 11.93 mW
+transition and capacitance             0 over                      0 over                      0 over
+=====================================  ==========================  ==========================  ==========================
+
+Hold figures hold in both modes. The flow's final slack equals sign-off's
+on the same endpoint, so the setup margin (0.05 ns) carries no correlation
+error on the new views. The skew trim's estimate (2.794 ns) read the
+extracted final 1 ps late; the trim stopped 24 ps over its aim, since no
+single step on the latest sink's path gained 2 ps.
+
+Power misses the 55.0 mW goal by 0.91 mW. ``make power-breakdown`` on p18
+and on release 1.1's final database with the 0.1.4 sign-off run above:
+
+============================  ===================  ===================
+kind                          1.1 on 0.1.4         p18
+============================  ===================  ===================
+other clock tree buffers      645 cells, 5.37 mW   699 cells, 7.56 mW
+clock leaf buffers            539, 5.48 mW         557, 5.64 mW
+other buffers and inverters   9,237, 4.47 mW       10,997, 5.05 mW
+flip-flops                    5,536, 28.58 mW      5,536, 28.65 mW
+hold delay cells              597, 0.20 mW         632, 0.27 mW
+============================  ===================  ===================
+
+The tree of the 3,159 ungated-by-local-gate registers is one level deeper
+on p18's placement: 117 buffers drive the leaves at 3.20 mW (1.1: 115 at
+1.92 mW at the level below), and the tree holds 194 sg13g2_buf_16 against
+78, 123 of them among the builder's last-level buffers (1.1: 4). The tree
+stage sizes only the leaves (``clock_sized_levels`` 1) against
+``clock_slew_bound`` (0.10 ns, slow, placement estimate), and the builder
+leaves buf_16 on every level above. The sign-off clock pin slew is 118 ps,
+so the tree is stronger than the 150 ps limit asks. This is the first
+attempt on the power goal; it stands in signoff/pending.
