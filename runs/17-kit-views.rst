@@ -270,7 +270,7 @@ hold delay cells              597, 0.20 mW         632, 0.27 mW
 The tree of the 3,159 ungated-by-local-gate registers is one level deeper
 on p18's placement: 117 buffers drive the leaves at 3.20 mW (1.1: 115 at
 1.92 mW at the level below), and the tree holds 194 sg13g2_buf_16 against
-78, 123 of them among the builder's last-level buffers (1.1: 4). The tree
+78. The tree
 stage sizes only the leaves (``clock_sized_levels`` 1) against
 ``clock_slew_bound`` (0.10 ns, slow, placement estimate), and the builder
 leaves buf_16 on every level above. The sign-off clock pin slew is 118 ps,
