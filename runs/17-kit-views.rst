@@ -276,3 +276,30 @@ stage sizes only the leaves (``clock_sized_levels`` 1) against
 leaves buf_16 on every level above. The sign-off clock pin slew is 118 ps,
 so the tree is stronger than the 150 ps limit asks. This is the first
 attempt on the power goal; it stands in signoff/pending.
+
+Settings derived again on the kit's views
+-----------------------------------------
+
+=====================================  ==============  ===============================================================
+setting (file)                         value           on 0.1.4
+=====================================  ==============  ===============================================================
+delay links and end buffer (cts.tcl)   0.62, 0.42,     stand: the tables of the buffers, delay cells and
+                                       0.26, 0.10,     sg13g2_slgcp_1 are the same in both revisions
+                                       0.12 ns         (``make lib-compare``); the balance measures every chain
+clock wire capacitance (cts.tcl)       x1.3            stands: on release 1.1's final database with the kit's
+                                                       views the estimate reads the extracted sinks +0.012 ns on
+                                                       average, sd 0.049 ns (``make clock-arrivals
+                                                       ARRIVALS_SPEF=none ARRIVALS_CLOCK_WIRE_SCALE=1.3`` against
+                                                       the extracted run; record 15 on 0.1.3: +0.015, 0.051 ns)
+skew trim aims (clockslew.tcl)         2.77, 0.46 ns   stand: the trim's estimate read p18's final extraction 1 ps
+                                                       early (release 1.1's run p16: 6 ps), well inside the 30
+                                                       and 40 ps that the aims leave
+clock sink slew (clockslew.tcl)        0.20 ns         stands: sign-off's clock pin slew is 118.3 ps of 150
+leaf bound (cts.tcl)                   0.10 ns         open, with the power goal: the tree is stronger than the
+                                                       limit asks (118 ps), and a trial at 0.12 ns below
+setup margin (config.tcl)              0.05 ns         stands: the flow's final slack equals sign-off's on the
+                                                       same endpoint (+0.124 ns on p18)
+slew margins (config.tcl, stages)      30, 45 %        stand: no transition or capacitance miss at sign-off,
+                                                       no net over the ECO's 0.8 ns at the final stage
+hold margin (config.tcl)               0.06 ns         stands: +0.043 ns at fast, +0.071 typical, +0.125 slow
+=====================================  ==============  ===============================================================
