@@ -251,3 +251,15 @@ layout. A dash is a figure that the run did not measure.
      - 40,043
      - 681,668
      - 2099 x 1312
+   * - :doc:`17-kit-views` (runs r1 and p18 on the kit's cell views, partial sign-off of the base)
+     - 293c4ba
+     - 1
+     - final (p18, stages by hand); ECO of p18
+     - +0.124
+     - 0
+     - +0.043 (fast)
+     - 0
+     - 0 router
+     - 41,970 without fill
+     - -
+     - 2099 x 1312
