@@ -253,8 +253,12 @@ The plan of release 1.2, the same block on the kit's current cell Liberty
        the clock slew and final stages again, then the own clock check and
        ``--only clocks``. The 0.1.3 settings are derived again in the first
        record. The base leaves clock pin slew room for the ECO.
-     - runs record 17 (settings derived again; ``make lib-compare``,
-       ``make clock-arrivals``)
+     - runs record 17: the clock slew and final stages were run twice on
+       run p18's fixed post-route database, each time with the own clock
+       check and sign-off's clocks check (2.358 to 2.793 ns, skew
+       0.436 ns, clock pin slew 118.3 ps); the settings table there
+       (``make lib-compare``, ``make clock-arrivals``). The leaf bound is
+       still open with the power goal.
    * - L3
      - medium
      - 0.1.4 lowers early pin capacitance and changes the scan flip-flops'
@@ -263,8 +267,9 @@ The plan of release 1.2, the same block on the kit's current cell Liberty
        typical or shift miss in the recording run.
      - Hold is measured and targeted at slow, typical and fast in both
        modes.
-     - runs record 17 (release 1.1 on the kit's views, all three corners
-       and both modes)
+     - runs record 17: release 1.1 on the kit's views and run p18, hold
+       at all three corners in both modes by sign-off (p18: +0.043,
+       +0.071 and +0.125 ns at fast, typical and slow)
    * - L4
      - medium
      - The ECO's hold target of 20 ps over 60 ps was met in 1.1 by 0.1 ps,
@@ -273,11 +278,14 @@ The plan of release 1.2, the same block on the kit's current cell Liberty
      - ECO hold at least 0 over 60 ps at every corner, its repair margin
        set from the loss measured between its repair and sign-off, and the
        cap set from the new base's count.
-     - runs record 17
+     - signoff/pds_eco.toml caps the ECO's share of the base's placed
+       cells at 3% (0.375% on release 1.1's ECO); the ECO on run p18's
+       base and its loss to sign-off in runs record 17
    * - L5
      - low
      - A 0.1.3 comparison run made by hand from signoff/pds.toml without
        --out empties build/signoff/pds, which the timing summaries read.
      - ``make timing-lib013`` runs sign-off's default views with -D and its
        own --out (build/pds/info/lib013).
-     - runs record 17
+     - runs record 17: on release 1.1's final database it gave release
+       1.1's sign-off figures exactly
