@@ -296,10 +296,36 @@ skew trim aims (clockslew.tcl)         2.77, 0.46 ns   stand: the trim's estimat
                                                        and 40 ps that the aims leave
 clock sink slew (clockslew.tcl)        0.20 ns         stands: sign-off's clock pin slew is 118.3 ps of 150
 leaf bound (cts.tcl)                   0.10 ns         open, with the power goal: the tree is stronger than the
-                                                       limit asks (118 ps), and a trial at 0.12 ns below
+                                                       limit asks (118 ps); tree-stage trials below
 setup margin (config.tcl)              0.05 ns         stands: the flow's final slack equals sign-off's on the
                                                        same endpoint (+0.124 ns on p18)
 slew margins (config.tcl, stages)      30, 45 %        stand: no transition or capacitance miss at sign-off,
                                                        no net over the ECO's 0.8 ns at the final stage
 hold margin (config.tcl)               0.06 ns         stands: +0.043 ns at fast, +0.071 typical, +0.125 slow
 =====================================  ==============  ===============================================================
+
+Tree-stage trials on the power goal
+-----------------------------------
+
+Two settings of the tree stage were tried on p18's placement, each judged
+at the tree stage only, with runs/17-clock-power-estimate.tcl (typical
+corner, placement estimate, default activity, so a comparison between trees
+and not a sign-off figure). The script reads release 1.1's tree at 10.38 mW
+at its tree stage and 10.43 mW at its final stage, and p18's at 12.10 and
+12.14 mW, so it tracks the final tree.
+
+==========================================  ==================  ===========================  ========================
+tree stage (flow/cts.tcl)                   clock, estimate     pix_clk insertion (stage)    slow setup WNS (stage)
+==========================================  ==================  ===========================  ========================
+as committed (p18)                          12.10 mW            2.262 to 2.646 ns, 0.384     -0.035 ns
+leaf bound 0.12 ns                          11.84 mW            2.254 to 2.679 ns, 0.425     -0.032 ns
+leaves and the level above sized (0.10 ns)  10.16 mW            2.721 to 3.164 ns, 0.443     -0.114 ns
+==========================================  ==================  ===========================  ========================
+
+The leaf bound barely moves the clock power. Sizing the level above the
+leaves recovers the 1.9 mW that the deeper tree costs, but every sink comes
+0.45 ns later, past the 2.8 ns insertion limit, which the balance cannot
+take back. The next attempt needs that level sized without slowing the
+tree's latest branches (for example a tighter bound on that level, or
+sizing only where the subtree is early). Neither trial was carried on to
+the final stage.
