@@ -302,7 +302,46 @@ setup margin (config.tcl)              0.05 ns         stands: the flow's final 
 slew margins (config.tcl, stages)      30, 45 %        stand: no transition or capacitance miss at sign-off,
                                                        no net over the ECO's 0.8 ns at the final stage
 hold margin (config.tcl)               0.06 ns         stands: +0.043 ns at fast, +0.071 typical, +0.125 slow
+ECO hold margin (eco_config.tcl)       0.03 ns         stands: 9 ps lost from the ECO's repair to sign-off on
+                                                       p18's ECO (below)
 =====================================  ==============  ===============================================================
+
+ECO on run p18
+--------------
+
+The ECO stage (``make eco BUILD=build/e18 ECO_BASE=build/base18
+THREADS=4`` on a frozen copy of p18's final folder) and a partial sign-off
+of signoff/pds_eco.toml (slack, clocks, electrical, power, own --out):
+
+::
+
+                     slew       | slow corner                                   | fast corner
+    parasitics       pins  nets | holds     WNS      TNS    hold     TNS | holds     WNS      TNS    hold     TNS
+    base SPEF           0     0 |     0   0.124    0.000   0.105   0.000 |     0   1.642    0.000   0.020   0.000
+    repair estimate     0     0 |     0   0.124    0.000   0.105   0.000 |     0   1.642    0.000   0.030   0.000
+    added and resized     161 of 1259 (0.38% of the base)
+    held clock nets      1419
+    router violations       0
+    ECO SPEF            0     0 |     0   0.124    0.000   0.091   0.000 |     0   1.643    0.000   0.019   0.000
+
+=====================================  ==========================  ==========================
+figure                                 release 1.1 ECO on 0.1.4    p18's ECO (0.1.4)
+=====================================  ==========================  ==========================
+hold, fast / typical / slow            **-0.009** / +0.042 /       +0.021 / +0.043 / +0.091
+                                       +0.070 ns                   ns, both modes
+setup, func, slow                      +0.045 ns                   +0.124 ns
+worst transition (0.8 ns)              0.745 ns                    0.752 ns
+clock pin slew, typical                146.1 ps                    119.9 ps
+own clock check                        2.808 ns, 0.486 ns          2.784 ns, 0.426 ns (pass)
+power, clock power                     52.74, 12.02 mW             **55.92**, 14.41 mW
+=====================================  ==========================  ==========================
+
+The ECO repaired hold to +0.030 ns on its estimate, its own extraction read
++0.019 ns and sign-off +0.021 ns, a loss of 9 ps (release 1.1 on 0.1.3:
++0.032, +0.027 and +0.020 ns, 12 ps). The 30 ps margin of
+flow/eco_config.tcl therefore stands. The stage read no transition miss on
+the base (the final stage had left no net over 0.8 ns), so it added cells
+only for hold. Its share, 161 of 41,970 instances, is 0.38%.
 
 Tree-stage trials on the power goal
 -----------------------------------
