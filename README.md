@@ -49,8 +49,9 @@ The flow now reads one set of views everywhere, and three causes were
 fixed on the way (record 17). On the current flow, run p18 (its stages run
 by hand on one placement) meets setup (+0.124 ns), hold at every corner
 and mode (+0.043 ns fast), clock pin slew (118.3 ps), insertion and skew
-(2.793 ns, 0.436 ns) and clock power (14.41 mW), but draws 55.91 mW on the
-workload against the 55.0 mW goal. That miss is open in signoff/pending,
+(2.793 ns, 0.436 ns) and clock power (14.41 mW), and the ECO made on it
+holds +0.021 ns at the fast corner over 60 ps, but the block draws
+55.91 mW on the workload against the 55.0 mW goal. That miss is open in signoff/pending,
 as the first attempt on it. No whole `make signoff` of the current commit
 from an empty build folder has finished yet.
 
@@ -115,22 +116,22 @@ counted by kind in runs record 09.
 A scripted stage on the routed base database (`make eco`, flow/eco.tcl,
 doc/eco.rst), signed off by `signoff run signoff/pds_eco.toml --record`.
 
-| target | limit | release 1.0 (record 11) | release 1.1 (record 16) |
-|---|---|---|---|
-| hold | 60 ps uncertainty | +0.058 ns (fast) | +0.020 ns (fast), +0.109 ns (slow) |
-| core net transition | 0.8 ns | 0 pins over, worst 0.697 ns (slow) | 0 pins over, worst 0.739 ns (slow) |
-| setup | 7.518 ns | +0.201 ns | +0.282 ns |
-| instances added or resized | at most 3% of the base's | 195 of 41,276 | 154 of 40,055 (0.38%) in the stage's count, 150 in sign-off's |
-| frozen clock tree, SRAM placement, scan chains, logic, pins | no change | 0 changes | 0 changes; scan order of all 8 chains unchanged (own check) |
-| clock nets' wires (own check, 1.1) | as in the base | 8 nets changed | all 1,348 clock nets equal |
-| pix_clk insertion, skew (own check) | 2.8 ns, 0.5 ns (1.1) | | 2.775 ns, 0.481 ns |
-| power on the workload, clock power | 55.0, 15.0 mW (1.1 goals) | 59.33 mW | 51.97 mW, 11.81 mW |
-| clock pin slew | 150 ps (typical) | 135.9 ps | 145.2 ps |
-| equivalence with the unchanged RTL | equal | pass | pass |
-| hold buffers (own check) | under 8% of cell area | 1.61% | 642 cells, 10,413 um2, 1.52% |
-| idle power (own check) | at most 15% | 6.2% | 3.6% |
-| scan shift (own check) | every chain | passed | passed on the ECO netlist |
-| DRC, LVS, antennas, IR drop | clean, 3% | clean, 0.19% | clean, 0.10% |
+| target | limit | release 1.0 (record 11) | release 1.1 (record 16) | current flow, ECO of run p18 (record 17) |
+|---|---|---|---|---|
+| hold | 60 ps uncertainty | +0.058 ns (fast) | +0.020 ns (fast), +0.109 ns (slow) | +0.021 ns (fast), +0.043 ns (typical), +0.091 ns (slow), both modes |
+| core net transition | 0.8 ns | 0 pins over, worst 0.697 ns (slow) | 0 pins over, worst 0.739 ns (slow) | 0 pins over, worst 0.752 ns (slow) |
+| setup | 7.518 ns | +0.201 ns | +0.282 ns | +0.124 ns |
+| instances added or resized | at most 3% of the base's | 195 of 41,276 | 154 of 40,055 (0.38%) in the stage's count, 150 in sign-off's | 161 of 41,970 (0.38%) in the stage's count |
+| frozen clock tree, SRAM placement, scan chains, logic, pins | no change | 0 changes | 0 changes; scan order of all 8 chains unchanged (own check) | not run |
+| clock nets' wires (own check, 1.1) | as in the base | 8 nets changed | all 1,348 clock nets equal | 1,419 clock nets held by the stage; own check not run |
+| pix_clk insertion, skew (own check) | 2.8 ns, 0.5 ns (1.1) | | 2.775 ns, 0.481 ns | 2.784 ns, 0.426 ns |
+| power on the workload, clock power | 55.0, 15.0 mW (1.1 goals) | 59.33 mW | 51.97 mW, 11.81 mW | **55.92 mW**, 14.41 mW |
+| clock pin slew | 150 ps (typical) | 135.9 ps | 145.2 ps | 119.9 ps |
+| equivalence with the unchanged RTL | equal | pass | pass | not run |
+| hold buffers (own check) | under 8% of cell area | 1.61% | 642 cells, 10,413 um2, 1.52% | not run |
+| idle power (own check) | at most 15% | 6.2% | 3.6% | not run |
+| scan shift (own check) | every chain | passed | passed on the ECO netlist | not run |
+| DRC, LVS, antennas, IR drop | clean, 3% | clean, 0.19% | clean, 0.10% | not run |
 
 ## What is closed and open
 
@@ -184,10 +185,11 @@ Open:
   is 118.3 ps, well under 150 ps, so the tree's slew bounds, set on 0.1.3,
   are the next thing to derive again.
 - Release 1.2: no whole `make signoff` of the current commit from an empty
-  build folder has finished, so the ECO revision on the kit's views, the
-  function, equivalence, layout and deck checks of the new base, the own
-  checks other than the clock tree, runs/signoff.csv and the timing
-  summaries are still release 1.1's. No `make release` of 1.2.
+  build folder has finished. Run p18 and its ECO were timed by partial
+  sign-off runs only, so the function, equivalence, layout and deck checks
+  of both new revisions and the own checks other than the clock tree have
+  not run on them, and runs/signoff.csv and the timing summaries are still
+  release 1.1's. No `make release` of 1.2.
 - Not checked: metal and Activ density, since the block carries no fill
   (left to the chip, doc/integration.rst, section Fill and density).
 
