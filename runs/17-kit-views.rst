@@ -277,6 +277,16 @@ leaves buf_16 on every level above. The sign-off clock pin slew is 118 ps,
 so the tree is stronger than the 150 ps limit asks. This is the first
 attempt on the power goal; it stands in signoff/pending.
 
+Pictures of p18's final database: the layout (runs/route-17.png, written by
+flow/stream.py) and the clock nets by layer (runs/clock-17.png,
+``make clock-picture``).
+
+.. image:: route-17.png
+   :width: 480
+
+.. image:: clock-17.png
+   :width: 480
+
 Settings derived again on the kit's views
 -----------------------------------------
 
