@@ -43,8 +43,10 @@ Why p11b's tree lost its skew
 Every pix_clk sink's arrival was read at the slow corner without derates
 (the flow's SDC) three ways: on p11b's tree-stage database with the stage's
 placement estimate, on its final database with the same estimate, and on
-its final database with its own extracted SPEF (scripts kept out of the
-repository; the figures are from those runs).
+its final database with its own extracted SPEF (scripts then kept out of
+the repository). The analysis is now ``make clock-arrivals`` with its
+compare mode and clock wire scale (runs record 17); p11b's databases are
+no longer kept, so the figures below were not made again with it.
 
 ==========================================  ==========  =====  ==========
 comparison, per sink (ns)                   mean        sd     range
