@@ -13,15 +13,15 @@ Where run p14's skew came from
 Every pix_clk sink's late arrival was read on run p14's final database with
 its own extracted SPEF (slow corner, constraints/pds_func.sdc, as the own
 clock check reads them) and grouped by the tree cell that drives it. The
-script was first kept out of the repository; it is now ``make
-clock-arrivals`` (scripts/clock_arrivals.tcl and .py), which on p14's
-final database with that run's views (``ARRIVALS_CELL_LIB`` set to
-revision 0.1.3's slow cell Liberty) gives the span, the counts, the
-table and both paths of this section, and lists three more subtrees with a few sinks outside the window
-(_22430_ with 14 of 192 under 2.30 ns, _22400_ with one register at
-2.835 ns, and two ungated sinks at 2.822 ns). The 5,076 sinks span 2.215 to 2.863 ns; 80 of
-them lie under 2.30 ns and 87 over 2.80 ns, and nearly all of those belong
-to a few whole gated subtrees:
+script was first kept out of the repository; it is now ``make clock-
+arrivals`` (scripts/clock_arrivals.tcl and .py), which on p14's final
+database with that run's views (``ARRIVALS_CELL_LIB`` set to revision
+0.1.3's slow cell Liberty) gives the span, the counts, the table and both
+paths of this section, and lists three more subtrees with a few sinks
+outside the window (_22430_ with 14 of 192 under 2.30 ns, _22400_ with one
+register at 2.835 ns, and two ungated sinks at 2.822 ns). The 5,076 sinks
+span 2.215 to 2.863 ns; 80 of them lie under 2.30 ns and 87 over 2.80 ns,
+and nearly all of those belong to a few whole gated subtrees:
 
 ===========================  =====  ===============  ===================================
 subtree (clock gate output)  sinks  late arrival     registers
