@@ -13,8 +13,8 @@ Where run p14's skew came from
 Every pix_clk sink's late arrival was read on run p14's final database with
 its own extracted SPEF (slow corner, constraints/pds_func.sdc, as the own
 clock check reads them) and grouped by the tree cell that drives it. The
-script was first kept out of the repository; it is now ``make clock-
-arrivals`` (scripts/clock_arrivals.tcl and .py), which on p14's final
+script was first kept out of the repository; it is now ``make
+clock-arrivals`` (scripts/clock_arrivals.tcl and .py), which on p14's final
 database with that run's views (``ARRIVALS_CELL_LIB`` set to revision
 0.1.3's slow cell Liberty) gives the span, the counts, the table and both
 paths of this section, and lists three more subtrees with a few sinks
