@@ -378,3 +378,22 @@ take back. The next attempt needs that level sized without slowing the
 tree's latest branches (for example a tighter bound on that level, or
 sizing only where the subtree is early). Neither trial was carried on to
 the final stage.
+
+Open
+----
+
+- The power goal (55.91 mW against 55.0 mW on p18, first attempt), in
+  signoff/pending. The deeper register tree's level above the leaves is
+  where the next attempt starts.
+- No whole ``make signoff`` of commit f37752f from an empty build folder
+  has finished. A build at 12 threads was started on it (build folder
+  rec5) and had not reached the sign-off runs when this record was
+  written. The function, equivalence, layout and deck checks of both new
+  revisions, the own checks other than the clock tree, runs/signoff.csv
+  and the timing summaries therefore still come from release 1.1.
+- The skew trim stopped 24 ps over its insertion aim on p18 (the own
+  check read 2.793 ns against 2.8 ns): with several subtrees near the
+  latest arrival, no single step on the latest sink's path gains 2 ps.
+- Run r1's and p18's stages were partly run by hand (stage scripts with
+  BUILD_DIR and STAGE_DIR) rather than by make, and at 6 and 8 threads;
+  the tree stage came out bit-identical at both.
