@@ -351,9 +351,10 @@ The ECO repaired hold to +0.030 ns on its estimate, its own extraction read
 +0.032, +0.027 and +0.020 ns, 12 ps). The 30 ps margin of
 flow/eco_config.tcl therefore stands. The final stage had left no net over
 0.8 ns; the ECO's slew repair, 25% under that limit, found 157 pins, resized
-76 cells and added 80 buffers on 81 nets, which took hold from +0.020 to
-+0.030 ns on its estimate, and the hold repair then added nothing. Its
-share, 161 of 41,970 instances, is 0.38%.
+76 cells and added 80 buffers on 81 nets. The hold repair's table then read
++0.020 ns before and +0.030 ns after without adding a cell, and the five
+diodes came from the antenna repair. Its share, 161 of 41,970 instances,
+is 0.38%.
 
 Tree-stage trials on the power goal
 -----------------------------------
