@@ -372,15 +372,19 @@ tree stage (flow/cts.tcl)                   clock, estimate     pix_clk insertio
 as committed (p18)                          12.10 mW            2.262 to 2.646 ns, 0.384     -0.035 ns
 leaf bound 0.12 ns                          11.84 mW            2.254 to 2.679 ns, 0.425     -0.032 ns
 leaves and the level above sized (0.10 ns)  10.16 mW            2.721 to 3.164 ns, 0.443     -0.114 ns
+level above the leaves at 0.06 ns           10.30 mW            2.575 to 2.953 ns, 0.379     -0.147 ns
 ==========================================  ==================  ===========================  ========================
 
 The leaf bound barely moves the clock power. Sizing the level above the
 leaves recovers the 1.9 mW that the deeper tree costs, but every sink comes
 0.45 ns later, past the 2.8 ns insertion limit, which the balance cannot
-take back. The next attempt needs that level sized without slowing the
-tree's latest branches (for example a tighter bound on that level, or
-sizing only where the subtree is early). Neither trial was carried on to
-the final stage.
+take back. A bound of its own for that level (0.06 ns, with the leaves at
+0.10 ns) still made 73 of its buffers sg13g2_buf_2, and the latest free
+sink came 0.3 ns later (the balance's ceiling 2.901 ns against 2.584 ns).
+The next attempt sizes that level only where the subtree's latest sink
+stays under the latest free sink, so that the balance keeps its ceiling.
+None of the trials was carried on to the final stage; each is flow/cts.tcl
+with the settings in the table, run as the tree stage on p18's folder.
 
 Open
 ----
