@@ -383,8 +383,9 @@ take back. A bound of its own for that level (0.06 ns, with the leaves at
 sink came 0.3 ns later (the balance's ceiling 2.901 ns against 2.584 ns).
 The next attempt sizes that level only where the subtree's latest sink
 stays under the latest free sink, so that the balance keeps its ceiling.
-None of the trials was carried on to the final stage; each is flow/cts.tcl
-with the settings in the table, run as the tree stage on p18's folder.
+None of the trials was carried on to the final stage. Each is flow/cts.tcl
+run as the tree stage on p18's folder with ``clock_slew_bound`` 0.12, with
+``clock_sized_levels`` 2, or with runs/17-tree-level-bound.patch applied.
 
 Open
 ----
