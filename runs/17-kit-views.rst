@@ -393,15 +393,19 @@ Open
 - The power goal (55.91 mW against 55.0 mW on p18, first attempt), in
   signoff/pending. The deeper register tree's level above the leaves is
   where the next attempt starts.
-- No whole ``make signoff`` of commit f37752f from an empty build folder
-  has finished. A build at 12 threads was started on it (build folder
-  rec5) and had not reached the sign-off runs when this record was
-  written. The function, equivalence, layout and deck checks of both new
-  revisions, the own checks other than the clock tree, runs/signoff.csv
-  and the timing summaries therefore still come from release 1.1.
+- ``make signoff THREADS=12`` of commit f37752f from an empty build
+  folder (build folder rec5) rebuilt every stage from synthesis to the
+  final database bit-identical to p18's (final SHA-256 1d4c0823605c0645),
+  in 101 minutes to the final stage, so p18's figures are those of that
+  commit's make build, and the thread count did not change the result.
+  Its sign-off runs had not finished when this record was written (see
+  the README for what became of them). The function, equivalence, layout
+  and deck checks of both new revisions, the own checks other than the
+  clock tree, runs/signoff.csv and the timing summaries therefore still
+  come from release 1.1.
 - The skew trim stopped 24 ps over its insertion aim on p18 (the own
   check read 2.793 ns against 2.8 ns): with several subtrees near the
   latest arrival, no single step on the latest sink's path gains 2 ps.
 - Run r1's and p18's stages were partly run by hand (stage scripts with
-  BUILD_DIR and STAGE_DIR) rather than by make, and at 6 and 8 threads;
-  the tree stage came out bit-identical at both.
+  BUILD_DIR and STAGE_DIR) rather than by make, at 6 and 8 threads; the
+  make build above reproduced them.

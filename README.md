@@ -46,8 +46,9 @@ with both revisions closed again on it (runs record 17). Timed on 0.1.4,
 release 1.1's ECO revision misses hold at the fast corner by 9 ps and its
 base reads 2.804 ns of insertion in the own clock check (limit 2.8 ns).
 The flow now reads one set of views everywhere, and three causes were
-fixed on the way (record 17). On the current flow, run p18 (its stages run
-by hand on one placement) meets setup (+0.124 ns), hold at every corner
+fixed on the way (record 17). On the current flow (commit f37752f, whose
+`make signoff THREADS=12` from an empty build folder rebuilt run p18's
+final database bit-identical, SHA-256 1d4c0823605c0645) the base meets setup (+0.124 ns), hold at every corner
 and mode (+0.043 ns fast), clock pin slew (118.3 ps), insertion and skew
 (2.793 ns, 0.436 ns) and clock power (14.41 mW), and the ECO made on it
 holds +0.021 ns at the fast corner over 60 ps, but the block draws
@@ -61,10 +62,11 @@ Liberty revisions: release 1.0's flow timed with the kit's copy (0.1.4) and
 its sign-off with the flow platform's (0.1.3); release 1.1 read 0.1.3 after
 synthesis and was signed off on it; the current flow and sign-off read the
 kit's 0.1.4 everywhere. The current flow's figures come from run p18 of
-runs record 17 (its stages run by hand on one placement, commit f37752f's
-scripts) and a partial sign-off of its base, `signoff run signoff/pds.toml
---only slack,clocks,electrical,power`; its rows marked "not run" have no
-figure yet, and its ECO revision has not been made.
+runs record 17 (commit f37752f's stage scripts; the make build of that
+commit from an empty build folder gave the same final database) and
+partial sign-off runs of its base and of the ECO made on it
+(`--only slack,clocks,electrical,power`); rows marked "not run" have no
+figure yet.
 
 Release 1.1's figures come from the recording run of runs record 16:
 `make signoff THREADS=8` in a clone started in an empty build folder
@@ -185,8 +187,9 @@ Open:
   is 118.3 ps, well under 150 ps, so the tree's slew bounds, set on 0.1.3,
   are the next thing to derive again.
 - Release 1.2: no whole `make signoff` of the current commit from an empty
-  build folder has finished. Run p18 and its ECO were timed by partial
-  sign-off runs only, so the function, equivalence, layout and deck checks
+  build folder has finished (one rebuilt p18's final database and was
+  stopped in its sign-off runs for this landing). Run p18 and its ECO were
+  timed by partial sign-off runs only, so the function, equivalence, layout and deck checks
   of both new revisions and the own checks other than the clock tree have
   not run on them, and runs/signoff.csv and the timing summaries are still
   release 1.1's. No `make release` of 1.2.
