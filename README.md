@@ -40,21 +40,21 @@ record 16's. Release 1.1 was signed off on the flow platform's copy of the
 cell Liberty, revision 0.1.3. It is rebuilt from its commit with
 `git checkout 9829361` and `make release THREADS=8` in a clean clone.
 
-**Release 1.2 is not named yet.** It is the same block on the kit's own
-cell Liberty (revision 0.1.4) from synthesis to sign-off and the views,
+**Release 1.2 is not named yet.** It is to be the same block on the kit's
+own cell Liberty (revision 0.1.4) from synthesis to sign-off and the views,
 with both revisions closed again on it (runs record 17). Timed on 0.1.4,
 release 1.1's ECO revision misses hold at the fast corner by 9 ps and its
-base reads 2.804 ns of insertion in the own clock check (limit 2.8 ns).
-The flow now reads one set of views everywhere, and three causes were
-fixed on the way (record 17). On the current flow (commit f37752f, whose
-`make signoff THREADS=12` from an empty build folder rebuilt run p18's
-final database bit-identical, SHA-256 1d4c0823605c0645) the base meets setup (+0.124 ns), hold at every corner
-and mode (+0.043 ns fast), clock pin slew (118.3 ps), insertion and skew
-(2.793 ns, 0.436 ns) and clock power (14.41 mW), and the ECO made on it
-holds +0.021 ns at the fast corner over 60 ps, but the block draws
-55.91 mW on the workload against the 55.0 mW goal. That miss is open in signoff/pending,
-as the first attempt on it. No whole `make signoff` of the current commit
-from an empty build folder has finished yet.
+base reads 2.804 ns of insertion in the own clock check (limit 2.8 ns). The
+flow now reads one set of views everywhere, and three causes were fixed on
+the way (record 17). On the current flow (commit f37752f, whose `make
+signoff THREADS=12` from an empty build folder rebuilt run p18's final
+database bit-identical, SHA-256 1d4c0823605c0645) the base meets setup
+(+0.124 ns), hold at every corner and mode (+0.043 ns fast), clock pin slew
+(118.3 ps), insertion and skew (2.793 ns, 0.436 ns) and clock power (14.41
+mW), and the ECO made on it holds +0.021 ns at the fast corner over 60 ps,
+but the block draws 55.91 mW on the workload against the 55.0 mW goal. That
+miss is open in signoff/pending, as the first attempt on it. No whole `make
+signoff` of the current commit from an empty build folder has finished yet.
 
 ## Targets and results
 
