@@ -254,8 +254,8 @@ constraint that matches nothing, an illegal macro or an unconnected supply),
 holds the placed design to the floorplan and scan targets, shows that check
 failing on a bad input, runs `signoff run --early` on the placed database,
 and runs the four-state reset check and its bad case. It took 13 minutes
-27 seconds on a clean clone of commit 9829361 with an empty HOME, beside
-the release run.
+23 seconds on a clean clone of commit d375f81 with an empty HOME and
+THREADS=4, beside a build on 12 threads.
 
 `make signoff` builds everything to GDS (`make final`, 96 minutes on 8
 threads in runs record 16: synthesis, scan, floorplan, grid, placement,
