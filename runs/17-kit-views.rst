@@ -356,6 +356,27 @@ flow/eco_config.tcl therefore stands. The final stage had left no net over
 diodes came from the antenna repair. Its share, 161 of 41,970 instances,
 is 0.38%.
 
+Hand-off models of the current flow
+-----------------------------------
+
+The make build of f37752f (build folder rec5) wrote the base revision's
+views from p18's final database. ``make handoff-compare
+HANDOFF_OLD=<release 1.1's handoff/base folder>`` against release 1.1's
+models, slow corner (largest value over a port's bits; clock to output at
+20 fF):
+
+===============================  ==================  ==================
+item                             release 1.1         current flow
+===============================  ==================  ==================
+pix_clk clock tree path, max     2.582 ns            2.654 ns
+pix_clk clock tree path, min     2.038 ns            2.042 ns
+pix_clk pin capacitance          23.6 fF             25.1 fF
+apb_pclk pin capacitance         99.2 fF             104.9 fF
+pix_in_data setup, hold          -1.250, 1.928 ns    -1.310, 1.564 ns
+pix_out_data clock to output     3.260 ns            3.289 ns
+scan_en pin capacitance          2.7 fF              4.9 fF
+===============================  ==================  ==================
+
 Tree-stage trials on the power goal
 -----------------------------------
 

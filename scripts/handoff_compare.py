@@ -39,6 +39,7 @@ def read_model(path):
         match = PIN.match(line)
         if match:
             pin = pins.setdefault(match.group(1), {})
+            timing = table = None
             continue
         if pin is None:
             continue
