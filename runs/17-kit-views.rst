@@ -419,11 +419,16 @@ Open
   final database bit-identical to p18's (final SHA-256 1d4c0823605c0645),
   in 101 minutes to the final stage, so p18's figures are those of that
   commit's make build, and the thread count did not change the result.
-  Its sign-off runs had not finished when this record was written (see
-  the README for what became of them). The function, equivalence, layout
-  and deck checks of both new revisions, the own checks other than the
-  clock tree, runs/signoff.csv and the timing summaries therefore still
-  come from release 1.1.
+  Its whole sign-off of the base (``signoff run signoff/pds.toml
+  --record``) passed 29 checks, DRC (1,920 s), LVS, equivalence, bench,
+  gate simulation, coverage, mutants, crossings, IR and routing among
+  them, and failed only the power goal (55.909 mW; that clone predates the
+  pending row). Its ECO stage gave a database bit-identical to p18's ECO.
+  The run was stopped for this landing during the ECO's sign-off and
+  before the own checks, so runs/signoff.csv and the timing summaries
+  still come from release 1.1, and the ECO revision's function, layout and
+  deck checks and the own checks other than the clock tree have not run
+  on the kit's views.
 - The skew trim stopped 24 ps over its insertion aim on p18 (the own
   check read 2.793 ns against 2.8 ns): with several subtrees near the
   latest arrival, no single step on the latest sink's path gains 2 ps.
