@@ -53,8 +53,9 @@ database bit-identical, SHA-256 1d4c0823605c0645) the base meets setup
 (118.3 ps), insertion and skew (2.793 ns, 0.436 ns) and clock power (14.41
 mW), and the ECO made on it holds +0.021 ns at the fast corner over 60 ps,
 but the block draws 55.91 mW on the workload against the 55.0 mW goal. That
-miss is open in signoff/pending, as the first attempt on it. No whole `make
-signoff` of the current commit from an empty build folder has finished yet.
+miss is open in signoff/pending, as the first attempt on it. The make
+build's whole sign-off of the base passed every other check (29), DRC and
+LVS among them.
 
 ## Targets and results
 
@@ -186,13 +187,16 @@ Open:
   against 78 (`make power-breakdown`, runs record 17). The clock pin slew
   is 118.3 ps, well under 150 ps, so the tree's slew bounds, set on 0.1.3,
   are the next thing to derive again.
-- Release 1.2: no whole `make signoff` of the current commit from an empty
-  build folder has finished (one rebuilt p18's final database and was
-  stopped in its sign-off runs for this landing). Run p18 and its ECO were
-  timed by partial sign-off runs only, so the function, equivalence, layout and deck checks
-  of both new revisions and the own checks other than the clock tree have
-  not run on them, and runs/signoff.csv and the timing summaries are still
-  release 1.1's. No `make release` of 1.2.
+- Release 1.2: no whole `make signoff` of the current commit has
+  finished. One from an empty build folder (f37752f, 12 threads) rebuilt
+  p18's final and ECO databases bit-identical; its whole sign-off of the
+  base passed 29 checks (DRC, LVS, equivalence, bench, gate simulation,
+  coverage, mutants, crossings, IR among them) and failed only the power
+  goal (55.909 mW). It was stopped for this landing during the ECO's
+  sign-off, so the ECO revision's function, layout and deck checks and the
+  own checks other than the clock tree have not run on the kit's views,
+  and runs/signoff.csv and the timing summaries are still release 1.1's.
+  No `make release` of 1.2.
 - Not checked: metal and Activ density, since the block carries no fill
   (left to the chip, doc/integration.rst, section Fill and density).
 
