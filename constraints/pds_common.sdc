@@ -82,8 +82,10 @@ set_input_delay {*}$pix_outside -min 0.0 [get_ports pix_rst_n]
 set_input_delay {*}$apb_outside -max [expr {0.25 * $apb_period}] [get_ports apb_presetn]
 set_input_delay {*}$apb_outside -min 0.0 [get_ports apb_presetn]
 
-# Both resets are asserted asynchronously and released through a synchronizer,
-# so the pin only needs its assertion bounded to one pixel clock period. With
+# Both resets are asserted asynchronously and released through a synchronizer
+# of each clock that they reach (apb_presetn also resets the pixel side of the
+# status transfer), so the pin only needs its assertion bounded to one pixel
+# clock period. With
 # scan_mode at 1 the pin reaches every flip-flop of its domain, which only
 # shift mode times, at its own period. The flow, with scan_mode free, keeps
 # the functional bound to the synchronizers and the shift bound elsewhere.
@@ -91,7 +93,7 @@ set reset_pins [get_ports {pix_rst_n apb_presetn}]
 if {$scan_state eq "free"} {
     set_max_delay -ignore_clock_latency $shift_period -from $reset_pins
     set_max_delay -ignore_clock_latency $pix_period -from $reset_pins \
-        -to [get_cells {u_pix_rst_sync.sync_* u_apb_rst_sync.sync_*}]
+        -to [get_cells {u_pix_rst_sync.sync_* u_apb_rst_sync.sync_* u_status_rst_sync.sync_*}]
 } else {
     set_max_delay -ignore_clock_latency $pix_period -from $reset_pins
 }
@@ -119,7 +121,9 @@ set active_copy [get_cells u_regs.cfg_*]
 set_max_delay -ignore_clock_latency $pix_period -from $staging -to $active_copy
 set_false_path -hold -from $staging -to $active_copy
 
-# Status holding register into the APB status copy, held during the handshake
+# Status holding register into the APB status copy. It is held from the
+# request until the acknowledge, and only apb_presetn, which resets both sides
+# of the transfer, clears the handshake.
 set status_hold [get_cells u_regs.status_hold*]
 set status_copy [get_cells u_regs.status_copy*]
 set_max_delay -ignore_clock_latency $pix_period -from $status_hold -to $status_copy

@@ -8,6 +8,8 @@ read_liberty -lib $synth_lib
 read_liberty -lib $macro_lib_slow
 read_slang -top $top -G HIDDEN=$::env(HIDDEN) {*}$::env(RTL_FILES)
 hierarchy -check -top $top
+# The RTL's assertions are checked in simulation and are not logic.
+chformal -remove
 
 # GENERIC SYNTHESIS
 synth -top $top -flatten -noabc

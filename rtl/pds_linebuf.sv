@@ -6,7 +6,7 @@ module pds_linebuf (
   input  logic         in_valid,
   input  logic [15:0]  in_data,
   input  logic [11:0]  cfg_width,
-  input  logic         frame_active,
+  input  logic         frame_active_q,  // frame activity of the previous cycle
   output logic         win_valid,
   output logic         win_sof,
   output logic         win_eol,
@@ -81,8 +81,11 @@ module pds_linebuf (
   logic window_line;
   logic [1:0] flush_left_now;
 
-  // The start pixel is column 0 because column rests at 0 between frames.
-  assign in_frame      = active | frame_active;
+  // The registered pixel was at the port in the previous cycle, so it is
+  // judged against that cycle's frame activity, or a frame that it started
+  // itself a cycle before. The start pixel is column 0 because column rests
+  // at 0 between frames.
+  assign in_frame      = active | frame_active_q;
   assign frame_start   = pixel_valid_q & ~in_frame & pixel_sof;
   assign pixel_accept  = pixel_valid_q & input_open;
   assign pixel_take    = frame_start | pixel_accept;

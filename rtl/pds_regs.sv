@@ -16,6 +16,7 @@ module pds_regs #(
   input  logic                     pix_clk,
   input  logic                     pix_clk_gated,
   input  logic                     pix_rst_n,
+  input  logic                     status_rst_n,  // apb_presetn synchronized to pix_clk
   input  logic                     frame_active,
   input  logic                     frame_done,
   input  logic [4:0]               frame_errors,  // EOL, SOF, OVERRUN, GAP, FRAME pulses
@@ -333,29 +334,39 @@ module pds_regs #(
   end
 
   // STATUS TRANSFER, PIXEL SIDE
+  // Both sides of the handshake are reset by the APB reset, each through a
+  // synchronizer of its own clock, and pix_rst_n does not touch it: the
+  // holding register then loads only while the APB side cannot copy it,
+  // under either reset or both. During pix_rst_n the transfer goes on and
+  // carries the reset state.
   logic                   status_request_q;
   logic                   status_acknowledge_q;
   logic                   status_acknowledge_sync;
+  logic                   status_load;
+  logic [STATUS_BITS-1:0] status_next;
   logic [STATUS_BITS-1:0] status_hold;
 
   pds_sync u_status_acknowledge_sync (
     .clk   (pix_clk),
-    .rst_n (pix_rst_n),
+    .rst_n (status_rst_n),
     .d     (status_acknowledge_q),
     .q     (status_acknowledge_sync)
   );
 
-  always_ff @(posedge pix_clk or negedge pix_rst_n) begin
-    if (!pix_rst_n) begin
+  always_ff @(posedge pix_clk or negedge status_rst_n) begin
+    if (!status_rst_n) begin
       status_request_q <= 1'b0;
     end else begin
       status_request_q <= ~status_acknowledge_sync;
     end
   end
 
+  assign status_load = ~status_request_q & ~status_acknowledge_sync;
+  assign status_next = {frame_count_q, error_q, cfg_lost_q};
+
   always_ff @(posedge pix_clk) begin
-    if (~status_request_q & ~status_acknowledge_sync) begin
-      status_hold <= {frame_count_q, error_q, cfg_lost_q};
+    if (status_load) begin
+      status_hold <= status_next;
     end
   end
 
@@ -379,6 +390,14 @@ module pds_regs #(
         status_copy <= status_hold;
       end
     end
+  end
+
+  // The APB side may copy the holding register at any of its edges from the
+  // one at which its synchronizer takes a status request until it
+  // acknowledges that request, so the holding register must not change then.
+  always @(posedge pix_clk) begin
+    assert (!(status_load && status_next != status_hold && apb_rst_n && !status_acknowledge_q
+              && (u_status_request_sync.sync_meta[0] || status_request_sync)));
   end
 
 endmodule

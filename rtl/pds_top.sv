@@ -45,6 +45,17 @@ module pds_top #(
     .rst_n     (apb_reset_n)
   );
 
+  // The status transfer is reset by apb_presetn on both of its sides, so that
+  // neither side is reset while the other can still act on the handshake.
+  logic status_reset_n;
+
+  pds_reset_sync u_status_rst_sync (
+    .clk       (pix_clk),
+    .rst_pin_n (apb_presetn),
+    .scan_mode (scan_mode),
+    .rst_n     (status_reset_n)
+  );
+
   // FRAME ACTIVITY
   logic       lb_active;
   logic [4:0] drain;
@@ -110,22 +121,22 @@ module pds_top #(
   logic [4:0]   lb_err;
 
   pds_linebuf u_linebuf (
-    .clk          (pix_clk_gated),
-    .clk_free     (pix_clk),
-    .rst_n        (pix_reset_n),
-    .in_valid     (pix_in_valid),
-    .in_data      (pix_in_data),
-    .cfg_width    (cfg_width),
-    .frame_active (frame_active),
-    .win_valid    (win_valid),
-    .win_sof      (win_sof),
-    .win_eol      (win_eol),
-    .win_eof      (win_eof),
-    .win_row_odd  (win_row_odd),
-    .win_col_odd  (win_col_odd),
-    .win_pix      (win_pix),
-    .active       (lb_active),
-    .err          (lb_err)
+    .clk            (pix_clk_gated),
+    .clk_free       (pix_clk),
+    .rst_n          (pix_reset_n),
+    .in_valid       (pix_in_valid),
+    .in_data        (pix_in_data),
+    .cfg_width      (cfg_width),
+    .frame_active_q (frame_active_q),
+    .win_valid      (win_valid),
+    .win_sof        (win_sof),
+    .win_eol        (win_eol),
+    .win_eof        (win_eof),
+    .win_row_odd    (win_row_odd),
+    .win_col_odd    (win_col_odd),
+    .win_pix        (win_pix),
+    .active         (lb_active),
+    .err            (lb_err)
   );
 
   // DATAPATH
@@ -186,6 +197,7 @@ module pds_top #(
     .pix_clk        (pix_clk),
     .pix_clk_gated  (pix_clk_gated),
     .pix_rst_n      (pix_reset_n),
+    .status_rst_n   (status_reset_n),
     .frame_active   (frame_active),
     .frame_done     (frame_done),
     .frame_errors   (lb_err),

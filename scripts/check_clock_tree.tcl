@@ -140,9 +140,10 @@ proc tree_below {net} {
 # simulation. Each pattern must match exactly the given number of flip-flops,
 # so a rename fails here instead of emptying the list.
 set free_sinks {
-    clk_en_q*        pix_clk  1
-    u_pix_rst_sync.* pix_clk  2
-    u_apb_rst_sync.* apb_pclk 2
+    clk_en_q*           pix_clk  1
+    u_pix_rst_sync.*    pix_clk  2
+    u_apb_rst_sync.*    apb_pclk 2
+    u_status_rst_sync.* pix_clk  2
 }
 set max_trace 200
 set free_faults {}

@@ -88,7 +88,7 @@ workload = "test=workload"
 scheme = "reset"
 from = ["pix_rst_n", "apb_presetn"]
 modes = ["func"]
-reason = "asserted asynchronously, released through a two-stage synchronizer of each domain"
+reason = "asserted asynchronously, released through a two-stage synchronizer of each clock that the reset reaches; apb_presetn has one of pix_clk for the pixel side of the status transfer"
 
 [[crossing]]
 scheme = "other"
@@ -109,4 +109,4 @@ reason = "staging data are loaded into the active copy only while the synchroniz
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.status_hold"]
-reason = "the status holding register is copied only while the synchronized status request is held, and does not change until it is acknowledged"
+reason = "the status holding register is copied only while the synchronized status request is held, and does not change until it is acknowledged; apb_presetn resets both sides of the transfer and pix_rst_n neither, so no reset of one side reloads it while the other copies"

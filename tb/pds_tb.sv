@@ -756,6 +756,30 @@ module pds_tb;
     run_case("border", 0);
   endtask
 
+  // Border frames with one pixel, or a whole frame, at the port in the cycle in which the
+  // last result is on the output ports. The frame is still active in that cycle, so the
+  // pixel is dropped with ERR_OVERRUN, and after a dropped start of frame the other pixels
+  // count under ERR_SOF and give no result.
+  task automatic run_drain_end(input bit start_of_frame);
+    logic [31:0] word;
+    int last;
+    load_case("border");
+    write_settings(0);
+    request_update(word);
+    last = int'(expected[expected_count - 1][103:72]);
+    for (int k = stimulus_length; k < last + 160; k++) stimulus[k] = 0;
+    if (stimulus_length < last + 160) stimulus_length = last + 160;
+    if (start_of_frame) begin
+      for (int k = 0; k < 64; k++)
+        stimulus[last + k] = {4'b0001, 1'b0, k == 63, k % 16 == 15, k == 0, 12'(random_word())};
+    end else begin
+      stimulus[last] = {4'b0001, 4'b0000, 12'(random_word())};
+    end
+    run_stream_exact();
+    check_status(case_status[7:0] | (start_of_frame ? 8'h18 : 8'h10), word[31:16] + case_status[31:16],
+                 start_of_frame ? "a start of frame in the last result's cycle" : "a pixel in the last result's cycle");
+  endtask
+
   task automatic run_framing();
     logic [31:0] word;
     run_case("framing");
@@ -766,6 +790,8 @@ module pds_tb;
     write_settings(0);
     request_update(word);
     run_undefined_frame(3, -1, ERR_FRAME, "a frame of 3 lines");
+    run_drain_end(0);
+    run_drain_end(1);
   endtask
 
   // Loads update_a as primary results and update_b as the alternative, on the same stimulus.
@@ -1204,6 +1230,35 @@ module pds_tb;
     write_settings(3 - active);
     request_update(word);
     expect_configuration(3 - active, "update after an APB reset", matched);
+
+    // APB reset longer than the status bound, with an error in the pixel domain during it.
+    // Once the reset has gone, STATUS reads 0 until the first status transfer and then
+    // shows the error, never the state from before the reset.
+    apb_wait(STATUS_SETTLE);
+    @(posedge apb_pclk);
+    #1;
+    apb_presetn = 0;
+    forget_staging();
+    #400;
+    @(posedge pix_clk);
+    #1;
+    pix_in_valid = 1;
+    pix_in_data = 16'h0123;
+    @(posedge pix_clk);
+    #1;
+    pix_in_valid = 0;
+    pix_in_data = 0;
+    #2000;
+    @(posedge apb_pclk);
+    #1;
+    apb_presetn = 1;
+    apb_free_at = $realtime;
+    for (int i = 0; i < 2 * STATUS_SETTLE; i++) begin
+      apb_read(STATUS, word);
+      check_count++;
+      if (word !== 32'h0 && word[3] !== 1'b1)
+        report_error($sformatf("STATUS %h at %0.3f ns, after an APB reset, misses the ERR_SOF of the reset", word, $realtime));
+    end
   endtask
 
   // Reset bypass with scan_mode = 1 and scan_en = 0. Both resets act and release at
