@@ -56,17 +56,20 @@ carries end of frame (eof) as well as eol.
 The column count, not the flags, frames a line: the W-th pixel after a start of
 line ends it. A frame ends with the line whose last pixel has eof set. The next
 start of frame must come at least 2P + 32 cycles after the cycle of that eof
-pixel, where P is the frame's last line period (defined under Results).
+pixel, where P is the frame's last line period (defined under Results), or 32
+cycles after it for a frame of fewer than 4 lines. This holds for frames with
+framing errors too.
 
 Results
 -------
 
-Every accepted pixel (r, c) gives one result, in the same order. The result
-of pixel (r, c) leaves 28 cycles after pixel (r+2, c) entered, so the result
-stream repeats the input's cadence two lines later. For the last two lines of
-a frame the block makes rows H and H+1 itself, starting P and 2P cycles after
-the start of line H-1, where P is the number of cycles between the starts of
-lines H-2 and H-1. Each result line then follows in W consecutive cycles.
+Every accepted pixel (r, c) gives one result, in the same order. The result of
+pixel (r, c) is on the output ports 28 cycles after the cycle in which pixel
+(r+2, c) is at the input port, so the result stream repeats the input's cadence
+two lines later. For the last two lines of a frame the block makes rows H and
+H+1 itself, starting P and 2P cycles after the start of line H-1, where P is
+the number of cycles between the starts of lines H-2 and H-1. Each result line
+then follows in W consecutive cycles.
 
 At W = 2448 with no horizontal blanking, a result leaves 4924 cycles after its
 pixel entered. Throughput is one result per cycle.
@@ -155,8 +158,13 @@ bits     name          meaning
 
 Bits [6:1] and [31:16] come from the pixel domain through a status transfer
 that repeats continuously. They show the pixel domain's state of at most
-20 apb_clk cycles plus 16 pix_clk cycles before the read, and read 0 until the
-first transfer after an APB reset.
+20 apb_clk cycles plus 16 pix_clk cycles before the read. An error counts
+within 3 pix_clk cycles after the cycle of its pixel and a frame within 3
+pix_clk cycles after the cycle of its last result, and the bound is counted
+back from the rising edge of apb_pclk that ends the read's setup phase. While
+pix_rst_n is low they may show the state from before the reset or the reset
+state. After an APB reset they read 0 until the first status transfer, which
+ends within that bound after apb_presetn rises.
 
 The active copy's reset values are W = 2448, RECON_EN = 1, NOISE_EN = 1, a, b
 and c zero, and every weight and bias zero.
@@ -186,17 +194,17 @@ Software writes every staging register once after an APB reset, and then only
 those that change, and writes CTRL.UPDATE = 1. PENDING is then 1. The request
 crosses to the pixel domain and the whole active copy loads at once, in one
 pix_clk cycle in which no frame is active. A frame is active from the cycle
-that accepts its start of frame up to and including the cycle in which its
-last result is on the output ports. The cycle that
-accepts a start of frame still counts as inactive, so an update that arrives
-with it applies to the whole of that frame, and one that arrives a cycle later
-waits for the end of that frame. A load never lands in a frame, in its last
-two lines or in its drain. Because the request passes a synchronizer, an UPDATE
-whose access phase ends at least 5 pix_clk cycles before a start of frame is at
-the port applies to that frame, and one whose access phase ends after it
-applies to the next frame. In between, either can happen. The load clears CFG_LOST and the five error bits.
-PENDING returns to 0 once the handshake has finished, about four cycles of
-each clock after the load.
+that accepts its start of frame up to and including the cycle in which its last
+result is on the output ports. The cycle that accepts a start of frame still
+counts as inactive, so an update that arrives with it applies to the whole of
+that frame, and one that arrives a cycle later waits for the end of that frame.
+A load never lands in a frame, in its last two lines or in its drain. Because
+the request passes a synchronizer, an UPDATE whose access phase ends at least 5
+pix_clk cycles before the rising edge that samples a start of frame applies to
+that frame, and one whose access phase ends after that edge applies to the next
+frame. In between, either can happen. The load clears CFG_LOST and the five
+error bits. PENDING returns to 0 once the handshake has finished, at most 8
+cycles of each clock after the load.
 
 A pending update is also a reason for the root clock gate to open, so an update
 loads while the camera is idle.
@@ -233,14 +241,14 @@ pix_rst_n alone:
 - The pixel domain returns to idle: a frame in progress is abandoned, no
   result is emitted and pix_out_valid is low, the active copy takes its reset
   values, the error bits and FRAME_COUNT clear and CFG_LOST is set.
-- A pending update that has not loaded yet is kept by the APB domain. It
-  loads once the pixel domain is out of reset and then completes normally. An
-  update that loaded before the reset is either loaded again after it or lost
-  with the active copy, and CFG_LOST shows which. A load happens no sooner
-  than the third rising edge of pix_clk after the access phase of the UPDATE
-  ends. An update pending through the reset applies to a start of frame at
-  the port in the fifth cycle after pix_rst_n rises or later, and never to
-  one in the third or fourth cycle.
+- A pending update that has not loaded yet is kept by the APB domain. It loads
+  once the pixel domain is out of reset and then completes normally. An update
+  that loaded before the reset is either loaded again after it or lost with the
+  active copy, and CFG_LOST shows which. A load happens no sooner than the
+  third rising edge of pix_clk after the access phase of the UPDATE ends. An
+  update pending when pix_rst_n rises, whether requested before or during the
+  reset, applies to a start of frame at the port in the fifth cycle after
+  pix_rst_n rises or later, and never to one in the third or fourth cycle.
 - The APB domain is not reset. STATUS shows the pixel domain's new state after
   the next status transfer.
 - The first pixel accepted is the one at the port in the third cycle after
@@ -257,7 +265,8 @@ apb_presetn alone:
   not load. Both are correct, because the staging data cannot change while a
   request is visible to the pixel domain.
 - PENDING reads 1 after the reset while an acknowledge of the cut handshake is
-  still returning, so that a new update cannot meet the old one.
+  still returning, at most 8 cycles of each clock after apb_presetn rises, so
+  that a new update cannot meet the old one.
 - The pixel domain is not reset and keeps processing pixels.
 - apb_pready stays low while apb_presetn is low and for the two cycles of its
   synchronizer. It can first be high in the cycle that begins with the third
@@ -273,9 +282,10 @@ Scan
 In shift mode (scan_mode = 1, scan_en = 1) both clocks run at 25 MHz, each
 reset synchronizer's output follows its reset pin, and every clock gate is
 open. The reset bypass depends on scan_mode alone: with scan_mode at 1 and
-scan_en at 0 the block works as in functional mode, except that each reset
-acts and releases at once, so the pixel at the port in the first cycle after
-pix_rst_n rises is accepted and apb_pready can be high in the first cycle
-after apb_presetn rises. Chain n shifts from scan_in[n] to scan_out[n]. Chains 0 to 6 are on
-pix_clk and chain 7 on apb_clk. With scan_mode and scan_en at 0, scan_in is
-ignored and scan_out carries no information.
+scan_en at 0 the block works as in functional mode, except that each reset acts
+and releases at once, so the pixel at the port in the first cycle after
+pix_rst_n rises is accepted and apb_pready can be high in the cycle that begins
+with the first rising edge of apb_pclk after apb_presetn rises. Chain n shifts
+from scan_in[n] to scan_out[n]. Chains 0 to 6 are on pix_clk and chain 7 on
+apb_clk. With scan_mode and scan_en at 0, scan_in is ignored and scan_out
+carries no information.

@@ -106,10 +106,11 @@ Angles are 16-bit binary fractions of a full turn, wrapping modulo 2^16.
 - ``AoLP = ((z + 128) >> 8) mod 256``. A full turn of (S1, S2) is half a turn of
   the polarization angle, so the code is AoLP in units of 180/256 degrees.
 
-Floor shifts of a negative y never reach zero, so small vectors keep a
-residue: (S1, S2) = (0, 0) gives AoLP code 71, and |S| = 1 gives m = 4. The
-reference model's comparison with floating point found AoLP within 1.1 codes
-for |S| of 32 and more, and up to 7 codes below.
+Floor shifts of a negative y never reach zero, so small vectors keep a residue:
+(S1, S2) = (0, 0) gives AoLP code 71, and |S| = 1 gives m = 4, except (S1, S2)
+= (0, 1), which gives m = 1. The reference model's comparison with floating
+point found AoLP within 1.1 codes for |S| of 32 and more, and up to 7 codes
+below.
 
 Noise-aware DoLP
 ----------------
@@ -134,13 +135,13 @@ Pipeline and latency
 
 Latency is counted from a pixel entering to its result leaving. The window for
 (r, c) is complete when (r+2, c+2) arrives, two line periods and two cycles
-later. Results leave a fixed 28 cycles after pixel (r+2, c) entered, so the
-pipeline after window completion is D = 26 cycles, the most that the latency
-limit of two lines plus 28 cycles allows. The plan first had D = 22. Unit
-synthesis at the slow corner showed that the serial steps of the CORDIC, the
-square root and the divider cost 3.5 to 4.5 ns each (a carry chain of 15 to
-17 bits), so the four spare cycles went to the DoLP unit and the
-interpolation network.
+later. A result is on the output ports a fixed 28 cycles after the cycle in
+which pixel (r+2, c) is at the input port, so the pipeline after window
+completion is D = 26 cycles, the most that the latency limit of two lines plus
+28 cycles allows. The plan first had D = 22. Unit synthesis at the slow corner
+showed that the serial steps of the CORDIC, the square root and the divider
+cost 3.5 to 4.5 ns each (a carry chain of 15 to 17 bits), so the four spare
+cycles went to the DoLP unit and the interpolation network.
 
 =================== ============ ==========================================
 unit                cycles       contents
@@ -158,9 +159,9 @@ unit                cycles       contents
 
 The line buffer's four cycles count from pixel (r+2, c) at the port to its
 window at the line buffer's outputs, two of them the wait for (r+2, c+2). The
-other units add 24 cycles, so a result leaves 28 cycles after pixel (r+2, c)
-entered. At W = 2448 with no horizontal blanking the latency is
-2*2448 + 28 = 4924 cycles.
+other units add 24 cycles, so a result is on the output ports 28 cycles after
+the cycle in which pixel (r+2, c) is at the input port. At W = 2448 with no
+horizontal blanking the latency is 2*2448 + 28 = 4924 cycles.
 
 At the end of a frame the line buffer makes two more rows on its own (rows H
 and H+1, mirrored), starting one and two measured line periods after the
@@ -238,15 +239,18 @@ Clock nets are routed on Metal4 and Metal5, whose resistance is a quarter of
 Metal2's. The tree's figures by branch are in the runs records.
 
 Configuration crosses from apb_clk to pix_clk as a qualified crossing with a
-four-phase level handshake. The whole active copy loads in one pix_clk cycle
-in which the synchronized request is high and no frame is active, which
-includes the cycle that accepts a start of frame. The loaded configuration
-therefore applies to the whole of that frame. Status returns through a second
-four-phase handshake that repeats continuously.
+four-phase level handshake. The whole active copy loads in one pix_clk cycle in
+which the synchronized request is high and no frame is active, which includes
+the cycle that accepts a start of frame. The loaded configuration therefore
+applies to the whole of that frame. Status returns through a second four-phase
+handshake that repeats continuously. apb_presetn resets both of its sides, the
+pixel side through a synchronizer of pix_clk, and pix_rst_n resets neither, so
+the holding register never changes while the APB side can copy it. During a
+pixel reset the transfer goes on and carries the reset state.
 
 Both resets are asserted asynchronously and released through a two-stage
-synchronizer of their own clock. Datapath registers carry no reset, and every
-valid bit does.
+synchronizer of each clock that they reach. Datapath registers carry no reset,
+and every valid bit does.
 
 Floorplan
 ---------
