@@ -219,8 +219,9 @@ detailed_placement
 # The builder puts buf_16 on every level and on leaves of four sinks. The
 # leaves, which hold most of the tree's buffers, take the smallest size that
 # keeps the transition at their sinks under a bound at the slow corner. The
-# levels above keep their size, since each level that slows adds to the
-# insertion delay and to the skew. Flip-flop clock pin energy is flat up to
+# levels above keep their size here, since each level that slows adds to the
+# insertion delay and to the skew. The level above the leaves is sized before
+# the balance, only where it can take the delay. Flip-flop clock pin energy is flat up to
 # 0.3 ns of transition.
 set clock_slew_bound 0.10  ;# ns, slow corner, placement estimate
 set clock_sized_levels 1
@@ -639,6 +640,59 @@ proc pad_candidates {net times ceiling floor fresh} {
     }
     return $found
 }
+
+# LEVEL ABOVE THE LEAVES
+# A buffer over the leaves is made smaller where every sink below it then
+# stays ahead of the latest sink that no chain delays, or of that sink plus
+# the delay of the chains above it, which the balance below gives back. The
+# subtrees that set the latest sink keep their size, so insertion does not
+# grow.
+set times [sink_times pix_clk]
+set chain_fanouts {}
+set delayed {}
+foreach chain $chains {
+    if {[dict get $chain clock] ne "pix_clk"} continue
+    set fanout [clock_fanout [[[lindex [dict get $chain cells] end] findITerm X] getNet]]
+    lappend chain_fanouts [list [chain_delay $chain] $fanout]
+    set delayed [dict merge $delayed $fanout]
+}
+set natural {}
+dict for {name time} $times {
+    if {![dict exists $delayed $name]} { lappend natural $time }
+}
+set ceiling [tcl::mathfunc::max {*}$natural]
+set level_changes {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [tree_height $inst] != 1} continue
+    set master [[$inst getMaster] getName]
+    set size [lsearch $clock_sizes $master]
+    if {$size <= 0} continue
+    set room 0.0
+    foreach entry $chain_fanouts {
+        lassign $entry delay fanout
+        if {[dict exists $fanout [$inst getName]]} { set room [expr {$room + $delay}] }
+    }
+    set room [expr {max(0.0, $room - $delay_end_delay)}]
+    set net [[$inst findITerm X] getNet]
+    set sinks {}
+    dict for {name kind} [clock_fanout $net] {
+        if {$kind eq "sink" && [dict exists $times $name]} { lappend sinks $name }
+    }
+    if {![llength $sinks]} continue
+    foreach candidate [lrange $clock_sizes 0 [expr {$size - 1}]] {
+        replace_cell [$inst getName] $candidate
+        if {[load_slew $net] <= $clock_slew_bound} {
+            set latest [tcl::mathfunc::max {*}[lmap pin $sinks { arrival $pin pix_clk }]]
+            if {$latest <= $ceiling + $room - $delay_tolerance} break
+        }
+        replace_cell [$inst getName] $master
+    }
+    set now [[$inst getMaster] getName]
+    if {$now ne $master} { dict lappend level_changes "$master to $now" [$inst getName] }
+}
+dict for {change names} $level_changes { puts "level above the leaves, [llength $names] $change" }
+puts [format "level above the leaves: ceiling %.3f ns" $ceiling]
+legalize
 
 set roots [list pix_clk [list [[$gate findITerm GCLK] getNet]]]
 set pin_buffer_inst [$block findInst clkbuf_pix_clk_ungated]
