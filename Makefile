@@ -182,7 +182,7 @@ bench:
 function:
 	signoff run signoff/pds.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
-ci: cases-check views-check views-check-bad clock-arrivals-bad function place picture check-floorplan check-floorplan-bad early reset-fourstate reset-fourstate-bad
+ci: cases-check views-check views-check-bad clock-arrivals-bad function place picture check-floorplan check-floorplan-bad early reset-fourstate reset-fourstate-bad status-resets status-resets-bad
 
 # SIGN-OFF
 # The command runs whole, then every own check, and each reports even when

@@ -4,8 +4,9 @@ SCAN_NETLIST ?= $(BUILD)/final/pds_final.v
 RESET_NETLIST ?= $(firstword $(wildcard $(BUILD)/final/pds_final.v) $(BUILD)/synth/pds_synth.v)
 SCAN_BAD_EDIT ?= tests/cases/scan_broken_link.sed
 RESET_BAD_PATCH ?= tests/cases/reset_no_eol_reset.patch
+STATUS_BAD_PATCHES ?= tests/cases/status_reset_pixel_side.patch tests/cases/status_load_always.patch
 
-.PHONY: scan-shift scan-shift-bad reset-fourstate reset-fourstate-bad own-sim-checks scan-netlist
+.PHONY: scan-shift scan-shift-bad reset-fourstate reset-fourstate-bad status-resets status-resets-bad own-sim-checks scan-netlist
 
 # SCAN SHIFT
 scan-shift:
@@ -52,10 +53,32 @@ reset-fourstate-bad: $(RESET_BAD_PATCH)
 		|| { echo "reset_fourstate failed for another reason"; exit 1; }
 	@echo "reset_fourstate rejected $(RESET_BAD_PATCH) as expected"
 
+# STATUS TRANSFER UNDER RESETS
+status-resets:
+	@mkdir -p $(SIM_CHECKS_DIR)
+	python3 scripts/status_resets.py --work $(SIM_CHECKS_DIR)/status_resets
+
+# The first patch resets the pixel side of the status handshake by pix_rst_n
+# again, and the second loads the holding register in every cycle (a mutant
+# that the bench cannot see without delays). Each must fire the assertion.
+status-resets-bad: $(STATUS_BAD_PATCHES)
+	@mkdir -p $(SIM_CHECKS_DIR)
+	@for patch in $(STATUS_BAD_PATCHES); do \
+		name=$$(basename $$patch .patch); log=$(SIM_CHECKS_DIR)/status_resets_$$name.log; \
+		if python3 scripts/status_resets.py --patch $$patch \
+			--work $(SIM_CHECKS_DIR)/status_resets_$$name > $$log 2>&1; then \
+			cat $$log; echo "status_resets passed a bad input ($$patch)"; exit 1; fi; \
+		grep -E '^FAIL' $$log; \
+		tail -1 $$log | grep -q '^FAIL status_resets status assertion fired ' \
+			|| { echo "status_resets failed for another reason ($$patch)"; exit 1; }; \
+	done
+	@echo "status_resets rejected $(STATUS_BAD_PATCHES) as expected"
+
 # ALL OWN SIMULATION CHECKS
 own-sim-checks:
 	@mkdir -p $(SIM_CHECKS_DIR); status=0; \
-	for target in scan-shift scan-shift-bad reset-fourstate reset-fourstate-bad; do \
+	for target in scan-shift scan-shift-bad reset-fourstate reset-fourstate-bad \
+		status-resets status-resets-bad; do \
 		if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target \
 			> $(SIM_CHECKS_DIR)/$$target.log 2>&1; then result=passed; else result=FAILED; status=1; fi; \
 		printf '%-20s %-7s %s\n' $$target $$result "$$(tail -1 $(SIM_CHECKS_DIR)/$$target.log)"; \
