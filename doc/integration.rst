@@ -308,7 +308,9 @@ Resets
 ------
 
 Both resets are active low, asserted asynchronously and released through a
-two-stage synchronizer of their own clock.
+two-stage synchronizer of each clock that they reach. apb_presetn has one of
+pix_clk as well, for the pixel side of the status transfer, which pix_rst_n
+does not reset.
 
 ============= ========= ======================== ===========================================
 port          clock     minimum length           note

@@ -71,11 +71,16 @@ set resized [lmap entry $resized { lindex $entry 0 }]
 # step faster or slower, whichever brings pix_clk's sinks nearest their aim,
 # for as long as a step gains. Sinks are timed as the own clock check times
 # them: late arrival at the slow corner with the SDC derates.
+# Where several subtrees sit at the top, a step on one of them leaves the
+# latest sink nearly where it was (runs record 18: 0.7 ps for 0.2 ns
+# on an SRAM's chain, with ten subtrees within 30 ps of it). A step that does
+# not worsen the latest and earliest sinks is therefore also taken when it
+# brings the sum of every sink's distance outside the aims down.
 set trim_clock pix_clk
-set trim_insertion 2.77  ;# ns, aim; the own check's bound is 2.8 ns
+set trim_insertion 2.75  ;# ns, aim; the own check's bound is 2.8 ns, and a sink moved 34 ps after the trim in runs record 18
 set trim_skew 0.46       ;# ns, aim; the own check's bound is 0.5 ns
 set trim_gain 0.002      ;# ns, the least gain that takes a step
-set trim_steps 40
+set trim_steps 80
 # Steps from slower to faster. Each one is a clock buffer size or a delay cell.
 set trim_ladder {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
@@ -134,6 +139,16 @@ proc trim_penalty {times} {
     expr {max(0.0, $latest - $::trim_insertion) + max(0.0, $latest - $earliest - $::trim_skew)}
 }
 
+# Every sink's distance outside the window of the two aims, summed, in ns.
+proc trim_spread {times} {
+    set floor [expr {$::trim_insertion - $::trim_skew}]
+    set sum 0.0
+    foreach value [dict values $times] {
+        set sum [expr {$sum + max(0.0, $value - $::trim_insertion) + max(0.0, $floor - $value)}]
+    }
+    return $sum
+}
+
 # The clock cells from the sink up to the root gate, sink side first. The
 # root gate, the clock gates and the port's buffer stay.
 proc trim_path {pin} {
@@ -172,6 +187,7 @@ set trim_sink_set {}
 foreach pin $trim_sink_pins { dict set trim_sink_set $pin 1 }
 set times [trim_times $trim_sink_pins]
 set penalty [trim_penalty $times]
+set spread [trim_spread $times]
 set trim_start_window [list [tcl::mathfunc::min {*}[dict values $times]] [tcl::mathfunc::max {*}[dict values $times]]]
 set trimmed {}
 for {set step 0} {$step < $trim_steps && $penalty > 0.0} {incr step} {
@@ -183,6 +199,7 @@ for {set step 0} {$step < $trim_steps && $penalty > 0.0} {incr step} {
     }
     set best {}
     set best_penalty $penalty
+    set best_spread $spread
     foreach {pin direction} [list $latest_pin 1 $earliest_pin -1] {
         foreach inst [trim_path $pin] {
             set master [[$inst getMaster] getName]
@@ -194,30 +211,99 @@ for {set step 0} {$step < $trim_steps && $penalty > 0.0} {incr step} {
             # a step moves the sinks below the net that feeds the cell
             set trial [trim_times [trim_below [[$inst findITerm A] getNet]] $times]
             set trial_penalty [trim_penalty $trial]
+            set trial_spread [trim_spread $trial]
             set slew_after [trim_slew $inst]
             replace_cell [$inst getName] $master
             # a step may not take its loads over the clock slew bound
             if {$slew_after > $clock_sink_slew && $slew_after > $slew_before} continue
-            if {$trial_penalty < $best_penalty - $trim_gain} {
+            if {$trial_penalty < $best_penalty - $trim_gain
+                || ($trial_penalty <= $best_penalty && $trial_spread < $best_spread - $trim_gain)} {
                 set best [list $inst [lindex $trim_ladder $next] $trial]
                 set best_penalty $trial_penalty
+                set best_spread $trial_spread
             }
         }
     }
     if {![llength $best]} break
     lassign $best inst larger trial
-    puts [format "skew trim %d: %s %s becomes %s, over the aim %.3f -> %.3f ns" $step [$inst getName] \
-        [[$inst getMaster] getName] $larger $penalty $best_penalty]
+    puts [format "skew trim %d: %s %s becomes %s, over the aim %.3f -> %.3f ns, outside it %.3f -> %.3f ns" \
+        $step [$inst getName] [[$inst getMaster] getName] $larger $penalty $best_penalty $spread $best_spread]
     replace_cell [$inst getName] $larger
     lappend trimmed $inst
     set times $trial
     set penalty $best_penalty
+    set spread $best_spread
 }
 # every sink once more, since each step timed only the sinks that it moved
 set times [trim_times $trim_sink_pins]
 set trim_end_window [list [tcl::mathfunc::min {*}[dict values $times]] [tcl::mathfunc::max {*}[dict values $times]]]
 puts [format "skew trim: %s sinks %.3f to %.3f ns before, %.3f to %.3f ns after %d steps (estimate on the post-route wires)" \
     $trim_clock {*}$trim_start_window {*}$trim_end_window [llength $trimmed]]
+
+# USEFUL SKEW
+# The skew trim looks at clock arrivals alone and can leave a long path
+# between a late launch and an early capture: in runs record 18,
+# u_dolp.quotient[6] at 2.67 ns to out_dolp[0] at 2.29 ns failed by 58 ps
+# at the final stage. On the worst setup paths, the clock cell that drives
+# the capture register goes one step slower, or the one that drives the
+# launch register one step faster, or a cell up to four levels above them,
+# whichever raises the worst setup slack most, while the sinks stay within the trim's aims, the fast corner's hold
+# stays at or above the lesser of its value and zero, and the cell's loads
+# stay under the clock slew bound.
+set useful_steps 40
+set useful_paths 50
+set useful_levels 5
+
+proc setup_worst {} { sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max] }
+proc hold_worst {} { sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min] }
+
+# The clock cells nearest a register's clock pin that the trim may step.
+proc clock_cells {pin} {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[$inst findITerm CLK] eq "NULL"} { return {} }
+    lrange [trim_path [trim_pin $inst CLK]] 0 [expr {$::useful_levels - 1}]
+}
+
+set penalty [trim_penalty $times]
+set useful {}
+for {set step 0} {$step < $useful_steps} {incr step} {
+    set worst [setup_worst]
+    if {$worst >= $setup_margin} break
+    set hold [hold_worst]
+    set candidates {}
+    foreach path [find_timing_paths -path_delay max -group_path_count $useful_paths -endpoint_path_count 1 \
+            -slack_max $setup_margin -sort_by_slack] {
+        foreach cell [clock_cells [get_property $path endpoint]] { dict set candidates $cell -1 }
+        foreach cell [clock_cells [get_property $path startpoint]] { dict set candidates $cell 1 }
+    }
+    set best {}
+    set best_worst [expr {$worst + $trim_gain}]
+    dict for {inst direction} $candidates {
+        set master [[$inst getMaster] getName]
+        set next [expr {[lsearch $trim_ladder $master] + $direction}]
+        if {$next < 0 || $next >= [llength $trim_ladder]} continue
+        replace_cell [$inst getName] [lindex $trim_ladder $next]
+        set trial_worst [setup_worst]
+        set trial_hold [hold_worst]
+        set trial [trim_times [trim_below [[$inst findITerm A] getNet]] $times]
+        set trial_penalty [trim_penalty $trial]
+        set slew [trim_slew $inst]
+        replace_cell [$inst getName] $master
+        if {$trial_penalty > $penalty + 1e-6 || $trial_hold < min($hold, 0.0) || $slew > $clock_sink_slew} continue
+        if {$trial_worst > $best_worst} {
+            set best [list $inst [lindex $trim_ladder $next] $trial]
+            set best_worst $trial_worst
+        }
+    }
+    if {![llength $best]} break
+    lassign $best inst next trial
+    puts [format "useful skew %d: %s %s becomes %s, worst setup %.3f -> %.3f ns" \
+        $step [$inst getName] [[$inst getMaster] getName] $next $worst $best_worst]
+    replace_cell [$inst getName] $next
+    lappend useful $inst
+    set times $trial
+}
+puts [format "useful skew: %d steps, worst setup %.3f ns (estimate on the post-route wires)" [llength $useful] [setup_worst]]
 
 # SIGNAL SLEW
 # The post-route stage reroutes the nets of the cells that it changes, and
@@ -249,8 +335,13 @@ repair_design -max_utilization $max_utilization -slew_margin $signal_slew_margin
 # The skew trim moves clock arrivals by up to 0.1 ns without looking at the
 # data paths: on run p18 it took u_linebuf.sram_address[5] from +0.088 ns on
 # the post-route extraction to -0.018 ns at the final stage (runs record 17).
-# No later stage repairs setup.
-repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+# No later stage repairs setup. On the routed wires only cells are resized:
+# with buffering the repair strung 17 sg13g2_buf_1 in series onto
+# u_dolp.out_dolp[7]'s path (-0.105 ns on the post-route extraction, -0.298
+# ns at the final stage), and with buffer removal and pin swaps it still
+# read 45 to 60 ps worse than before it (runs record 18).
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization \
+    -skip_buffering -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 
 # HOLD REPAIR
 # The clock buffers made larger here come earlier, and the rerouted nets
@@ -313,6 +404,7 @@ puts $report "clock buffers made larger: [llength $resized]"
 puts $report "slew and capacitance violations before: $slew_before"
 puts $report [format "skew trim: %d steps, %s sinks %.3f to %.3f ns before and %.3f to %.3f ns after (estimate)" \
     [llength $trimmed] $trim_clock {*}$trim_start_window {*}$trim_end_window]
+puts $report "useful skew steps: [llength $useful]"
 puts $report "cells changed, clock buffers included: [llength $changed]"
 puts $report "rerouted nets: [dict size $rerouted]"
 puts $report "detailed route violations: $violations"

@@ -60,8 +60,8 @@ eco-scan-order:
 	@mkdir -p $(ECO_CHECKS_DIR)
 	$(ECO_SCAN_ORDER) --work $(ECO_CHECKS_DIR)/scan_order
 
-# The edit swaps two neighbouring flip-flops of chain 7 (noise_c_stage[6]
-# and noise_b_stage[12], neighbours in release 1.1's chains, run p14), which
+# The edit swaps two neighbouring flip-flops of chain 7 (weight_stage[221]
+# and weight_stage[153], neighbours in the chains of runs record 18), which
 # keeps the chain whole and must be reported as a change of order there.
 eco-scan-order-bad: $(ECO_SCAN_ORDER_CASE)
 	@mkdir -p $(ECO_CHECKS_DIR)
@@ -69,7 +69,7 @@ eco-scan-order-bad: $(ECO_SCAN_ORDER_CASE)
 		cat $(ECO_CHECKS_DIR)/scan_order_bad.log; echo "eco_scan_order passed a reordered chain"; exit 1; fi
 	@grep -E '^(case|fault|FAIL)' $(ECO_CHECKS_DIR)/scan_order_bad.log
 	@tail -1 $(ECO_CHECKS_DIR)/scan_order_bad.log \
-		| grep -q '^FAIL eco_scan_order chain 7 order differs at position 322: u_regs.noise_c_stage\[6\]' \
+		| grep -q '^FAIL eco_scan_order chain 7 order differs at position 234: u_regs.weight_stage\[221\]' \
 		|| { echo "eco_scan_order failed for another reason"; exit 1; }
 	@echo "eco_scan_order rejected $< as expected"
 
@@ -135,7 +135,7 @@ eco-clock-wires:
 
 # The edit moves one Metal4 segment of the clock net
 # clknet_0_pix_clk_gated_regs by one track, so that net alone must differ
-# from the base. The segment is in the tree of release 1.1 (run p14).
+# from the base. The segment is in the tree of runs record 18.
 eco-clock-wires-bad: $(ECO_CLOCK_WIRES_CASE)
 	@mkdir -p $(ECO_CHECKS_DIR)
 	@if $(ECO_CLOCK_WIRES) --case $< --work $(ECO_CHECKS_DIR)/clock_wires_bad > $(ECO_CHECKS_DIR)/clock_wires_bad.log 2>&1; then \

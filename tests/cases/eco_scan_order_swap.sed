@@ -1,3 +1,4 @@
-/^ *sg13g2_sdfrbpq_[0-9]* \\u_regs\.noise_b_stage\[12\]\$_DFFE_PP_ /,/;/s/\.SCD([^)]*)/.SCD(\\u_regs.noise_b_stage[14] )/
-/^ *sg13g2_sdfrbpq_[0-9]* \\u_regs\.noise_c_stage\[6\]\$_DFFE_PP_ /,/;/s/\.SCD([^)]*)/.SCD(\\u_regs.noise_b_stage[12] )/
-/^ *sg13g2_sdfrbpq_[0-9]* \\u_regs\.noise_b_stage\[15\]\$_DFFE_PP_ /,/;/s/\.SCD([^)]*)/.SCD(\\u_regs.noise_c_stage[6] )/
+# Swaps u_regs.weight_stage[221] and u_regs.weight_stage[153], positions 234 and 235 of chain 7 in the layout of runs record 18
+/^ *sg13g2_sdfrbpq_[0-9]* \\u_regs\.weight_stage\[153\]\$_DFFE_PP_ /,/;/s/\.SCD([^)]*)/.SCD(\\u_regs.weight_written[0] )/
+/^ *sg13g2_sdfrbpq_[0-9]* \\u_regs\.weight_stage\[221\]\$_DFFE_PP_ /,/;/s/\.SCD([^)]*)/.SCD(\\u_regs.weight_packed[153] )/
+/^ *sg13g2_sdfrbpq_[0-9]* \\u_regs\.weight_stage\[225\]\$_DFFE_PP_ /,/;/s/\.SCD([^)]*)/.SCD(\\u_regs.weight_packed[221] )/
