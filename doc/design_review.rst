@@ -257,8 +257,12 @@ The plan of release 1.2, the same block on the kit's current cell Liberty
        run p18's fixed post-route database, each time with the own clock
        check and sign-off's clocks check (2.358 to 2.793 ns, skew
        0.436 ns, clock pin slew 118.3 ps); the settings table there
-       (``make lib-compare``, ``make clock-arrivals``). The leaf bound is
-       still open with the power goal.
+       (``make lib-compare``, ``make clock-arrivals``); runs record 18:
+       the clock slew stage's trim, useful skew and repair were changed and
+       judged on rec6's fixed post-route database in five trials, and the
+       recording run rec7 gave 2.371 to 2.782 ns, skew 0.411 ns, clock pin
+       slew 115.0 ps (ECO 117.6 ps), with the level above the leaves sized
+       for the power goal.
    * - L3
      - medium
      - 0.1.4 lowers early pin capacitance and changes the scan flip-flops'
@@ -269,7 +273,9 @@ The plan of release 1.2, the same block on the kit's current cell Liberty
        modes.
      - runs record 17: release 1.1 on the kit's views and run p18, hold
        at all three corners in both modes by sign-off (p18: +0.043,
-       +0.071 and +0.125 ns at fast, typical and slow)
+       +0.071 and +0.125 ns at fast, typical and slow); runs record 18,
+       run rec7: base +0.038, +0.082 and +0.163 ns, ECO +0.021, +0.067
+       and +0.138 ns over its 60 ps
    * - L4
      - medium
      - The ECO's hold target of 20 ps over 60 ps was met in 1.1 by 0.1 ps,
@@ -280,7 +286,9 @@ The plan of release 1.2, the same block on the kit's current cell Liberty
        cap set from the new base's count.
      - signoff/pds_eco.toml caps the ECO's share of the base's placed
        cells at 3% (0.375% on release 1.1's ECO); the ECO on run p18's
-       base and its loss to sign-off in runs record 17
+       base and its loss to sign-off in runs record 17; runs record 18,
+       run rec7: 190 of 41,950 (0.45%), fast hold +0.042 ns on the ECO
+       stage's own extraction and +0.021 ns at sign-off
    * - L5
      - low
      - A 0.1.3 comparison run made by hand from signoff/pds.toml without

@@ -7,6 +7,47 @@ integration as a set of views, in two revisions. The ports and their
 behaviour are given in the interface specification. The chip also needs
 the facts below, which the views do not carry.
 
+Release 1.2
+-----------
+
+Release 1.2 keeps the outline, pins, pin order, constraints and kinds of
+views of release 1.1. The block and its views are timed on the kit's own
+cell Liberty (sg13g2_stdcell revision 0.1.4) everywhere, and the RTL is
+mended for three faults against the interface specification. Both
+revisions were built and signed off again in one run of one commit (runs
+record 18, run rec7, commit bd8de86), and their views were written by that
+run's ``make signoff``.
+
+What the chip sees differently:
+
+- A valid pixel at pix_in in the cycle in which a frame's last result is
+  on the output ports is dropped with ERR_OVERRUN. Release 1.1 took it as
+  outside the frame (ERR_SOF, or a new frame for a start of frame).
+- After an apb_presetn longer than the status bound, STATUS reads 0 and
+  then a state taken after the reset. Release 1.1 showed the state from
+  when the reset came.
+- The status transfer is reset by apb_presetn alone, on both sides; the
+  pixel side releases through a new synchronizer of pix_clk
+  (``u_status_rst_sync``). During pix_rst_n the transfer goes on and brings
+  the reset state. apb_presetn is therefore bounded to pix_clk's registers
+  too, by the same constraint as before.
+- Power on the workload at the typical corner: 54.05 mW, of which 12.36 mW
+  in the clock network (release 1.1 on its own views 51.98 and 11.82 mW,
+  on the kit's views 52.74 and 12.03 mW); the ECO revision 54.06 mW.
+- pix_clk: sign-off's mean latency at the slow corner is 2.490 ns, its skew
+  0.378 ns and port skew 0.180 ns (ECO revision: 2.478, 0.384 and 0.193
+  ns); by the own check, 2.371 to 2.782 ns. The worst clock pin transition
+  is 115.0 ps at the typical corner (ECO 117.6 ps).
+- Setup margins are small: +0.035 ns in the base and +0.011 ns in the ECO
+  revision at the slow corner, inside the block. Port timing is in the
+  models and in runs/timing-base.rst and runs/timing-eco.rst.
+- Static drop: 0.10% (1.20 mV) with every TopMetal1 strap as an ideal
+  source.
+
+The models of release 1.2 were not compared port by port with release
+1.1's (``make handoff-compare``), since release 1.1's build folder was not
+on the machine that built release 1.2.
+
 Release 1.1
 -----------
 
@@ -50,8 +91,7 @@ Release 1.1 was signed off on the flow platform's copy of the cell Liberty
 (revision 0.1.3). A chip that times release 1.1's views or netlist with the
 kit's own copy (revision 0.1.4) sees the figures below, from a partial
 sign-off of release 1.1's databases on the kit's views (runs record 17).
-Release 1.2 moves the block and its views to 0.1.4 and is not released
-yet.
+Release 1.2 moves the block and its views to 0.1.4.
 
 =====================================  ======================  ======================
 figure (base revision)                 0.1.3 (release 1.1)     0.1.4
@@ -67,7 +107,7 @@ power on the workload, clock power     51.98, 11.82 mW         52.74, 12.03 mW
 
 The ECO revision reads -0.009 ns of hold at the fast corner on 0.1.4 (four
 scan paths between neighbouring registers), so a chip on 0.1.4 should take
-the base revision of release 1.1 or wait for release 1.2.
+the base revision of release 1.1 or release 1.2.
 
 Hand-off views
 --------------

@@ -263,3 +263,15 @@ layout. A dash is a figure that the run did not measure.
      - 41,970 without fill
      - -
      - 2099 x 1312
+   * - :doc:`18-mended-rtl-and-recording` (trials t5 to t9 on rec6's post-route database, recording run rec7, sign-off of both revisions)
+     - 4be4a49
+     - 1
+     - final and ECO, ``make signoff`` (SIGNOFF PASS of both)
+     - +0.035
+     - 0
+     - +0.038 (fast)
+     - 0
+     - 0 router, 0 deck markers
+     - 41,950
+     - 709,303
+     - 2099 x 1312

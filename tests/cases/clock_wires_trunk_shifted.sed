@@ -1,1 +1,1 @@
-/^    - clknet_0_pix_clk_gated_regs /,/;$/s/NEW Metal4 ( 1310400 742140 ) ( \* 744660 )/NEW Metal4 ( 1310880 742140 ) ( * 744660 )/
+/^    - clknet_0_pix_clk_gated_regs /,/;$/s/NEW Metal4 ( 1332000 735420 ) ( \* 743400 )/NEW Metal4 ( 1332480 735420 ) ( * 743400 )/
