@@ -16,7 +16,8 @@ cell Liberty (sg13g2_stdcell revision 0.1.4) everywhere, and the RTL is
 mended for three faults against the interface specification. Both
 revisions were built and signed off again in one run of one commit (runs
 record 18, run rec7, commit bd8de86), and their views were written by that
-run's ``make signoff``.
+run's ``make signoff``. Release 1.2 is commit 2719c19; ``make release`` on
+it gave SIGNOFF PASS for both revisions under the release bars.
 
 What the chip sees differently:
 

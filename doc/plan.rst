@@ -107,9 +107,9 @@ Angles are 16-bit binary fractions of a full turn, wrapping modulo 2^16.
   the polarization angle, so the code is AoLP in units of 180/256 degrees.
 
 Floor shifts of a negative y never reach zero, so small vectors keep a residue:
-(S1, S2) = (0, 0) gives AoLP code 71, and |S| = 1 gives m = 4, except (S1, S2)
+(S1, S2) = (0, 0) gives AoLP code 71, and ``|S|`` = 1 gives m = 4, except (S1, S2)
 = (0, 1), which gives m = 1. The reference model's comparison with floating
-point found AoLP within 1.1 codes for |S| of 32 and more, and up to 7 codes
+point found AoLP within 1.1 codes for ``|S|`` of 32 and more, and up to 7 codes
 below.
 
 Noise-aware DoLP

@@ -1,5 +1,5 @@
 Release 1.2: mended RTL, the level above the leaves, and the recording run
-=========================================================================
+==========================================================================
 
 Three faults against the interface specification were mended in the RTL
 (commit 4be4a49), and the tree stage sizes the level of the pixel clock tree
@@ -235,6 +235,16 @@ the net, so the check refused it for another reason. The edit now names a
 segment that rec7's base and ECO share, and ``make eco-clock-wires-bad`` on
 rec7's databases rejects it as intended. The whole ``make signoff`` took
 115 minutes and exited with that failure.
+
+Release run
+-----------
+
+``make release THREADS=12`` on a clean clone of 2719c19 (this record's
+commit, whose stage inputs are bd8de86's), with an empty HOME and its build
+folder linked to rec7's: no flow stage was redone, and sign-off ran under
+its release bars. SIGNOFF PASS of signoff/pds.toml (31 passed) and
+signoff/pds_eco.toml (32 passed); every own check passed and every bad case
+was rejected, the clock wire edit among them; 21 minutes.
 
 Pictures of rec7's final database: the layout (runs/route-18.png, written by
 flow/stream.py) and the clock nets by layer (runs/clock-18.png,

@@ -53,8 +53,15 @@ GDS) and signed off: SIGNOFF PASS of `signoff/pds.toml` (30 passed) and
 `signoff/pds_eco.toml` (31 passed), with every own check passing and every
 bad case rejected but one, whose edit named a clock wire that the run's
 clock slew stage had rerouted; its new edit is rejected on that run's
-databases (runs record 18). **Release 1.2 is not named yet**: its `make
-release` has not run.
+databases (runs record 18). **Release 1.2 is commit 2719c19.** `make release
+THREADS=12` on a clean clone of 2719c19, with an empty HOME and its build
+folder linked to rec7's (no flow stage redone), gave SIGNOFF PASS under
+sign-off's release bars for `signoff/pds.toml` (31 passed) and
+`signoff/pds_eco.toml` (32 passed), with every own check passing and every
+bad case rejected, the clock wire edit among them (runs record 18,
+21 minutes). It is rebuilt from its commit with
+`git checkout 2719c19` and `make release THREADS=12` in a clean clone
+(about two hours).
 
 ## Targets and results
 
@@ -179,13 +186,15 @@ step on the worst setup paths and a setup repair that only resizes, in the
 clock slew stage; the RTL mended for the three faults of runs record 18,
 with the locked bench's framing and APB reset runs, the RTL's status
 assertion and its own check (`make status-resets`, two bad cases, in CI);
-and a whole `make signoff` of one commit for both revisions, with
-runs/signoff.csv and both timing summaries written from it.
+a whole `make signoff` of one commit for both revisions, with
+runs/signoff.csv and both timing summaries written from it; and release
+1.2 (commit 2719c19, `make release`, runs record 18).
 
 Open:
 
-- Release 1.2: `make release` of this commit has not run, so release 1.2 is
-  not named.
+- Release 1.2 has not been built by `make release` from an empty build
+  folder; its release run reused the recording run's stages, which were
+  built from an empty folder by `make signoff` of bd8de86 (runs record 18).
 - Not checked: metal and Activ density, since the block carries no fill
   (left to the chip, doc/integration.rst, section Fill and density).
 
@@ -266,9 +275,10 @@ constraint that matches nothing, an illegal macro or an unconnected supply),
 holds the placed design to the floorplan and scan targets, shows that check
 failing on a bad input, runs `signoff run --early` on the placed database,
 and runs the four-state reset check and the status transfer's reset check
-(`make status-resets`), each with its bad cases. It took 10 minutes 18
-seconds on a clean clone of commit bd8de86 with an empty HOME and
-THREADS=4, beside a build on 12 threads.
+(`make status-resets`), each with its bad cases. It took 14 minutes 51
+seconds on a clean clone of commit 2719c19 with an empty HOME and
+THREADS=4, beside a release run on 12 threads (10 minutes 18 seconds on
+bd8de86 beside a build).
 
 `make signoff` builds everything to GDS (`make final`, 60 minutes on 12
 threads in runs record 18: synthesis, scan, floorplan, grid, placement,
