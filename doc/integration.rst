@@ -32,6 +32,8 @@ What the chip sees differently:
   (``u_status_rst_sync``). During pix_rst_n the transfer goes on and brings
   the reset state. apb_presetn is therefore bounded to pix_clk's registers
   too, by the same constraint as before.
+- Scan chain 6 holds 724 flip-flops (release 1.1: 723); the other chains
+  are unchanged.
 - Power on the workload at the typical corner: 54.05 mW, of which 12.36 mW
   in the clock network (release 1.1 on its own views 51.98 and 11.82 mW,
   on the kit's views 52.74 and 12.03 mW); the ECO revision 54.06 mW.
@@ -377,7 +379,8 @@ No chain ends on the first stage of a synchronizer.
 ======= ========== ============= ============== ===========================
 chain   clock      scan input    scan output    flip-flops
 ======= ========== ============= ============== ===========================
-0 to 6  pix_clk    scan_in[n]    scan_out[n]    723 each
+0 to 5  pix_clk    scan_in[n]    scan_out[n]    723 each
+6       pix_clk    scan_in[6]    scan_out[6]    724
 7       apb_pclk   scan_in[7]    scan_out[7]    469
 ======= ========== ============= ============== ===========================
 

@@ -227,7 +227,9 @@ Resets
 ------
 
 Both resets are active low, asserted asynchronously and released through a
-two-stage synchronizer of their own clock. Each must be held low for at least
+two-stage synchronizer of each clock that they reach: pix_rst_n through one
+of pix_clk, apb_presetn through one of apb_clk and one of pix_clk, the latter
+for the pixel side of the status transfer. Each must be held low for at least
 two periods of its own clock (15.1 ns for pix_rst_n, 40 ns for apb_presetn).
 Every flip-flop that a reset clears is cleared as soon as it is asserted, and
 no clock, pipeline or handshake needs cycles inside the reset, so this is the
